@@ -254,7 +254,9 @@ root port must not send them.
 
 The digest ends here: every TLP leaves on ``e_req`` with TD cleared, and ``e_req`` carries no
 digest. The other header bits are forwarded as received, apart from the tag fields that the
-table above names.
+table above names. TD is cleared on ``e_req`` only. TLPs on ``w_out`` keep TD and every other
+header bit as they arrived on ``e_cpl`` or ``e_hreq``, apart from the fields that the sections
+below name.
 
 A prefix is present when ``w_in_prefix[31:29]`` is 100. A TLP with a prefix is accepted only
 when the 16-entry prefix store has room, and ``e_req_prefix`` carries the prefix with the
@@ -292,7 +294,8 @@ a sequence number. A TLP keeps at most 64 data beats.
        computed digest
    * - 3
      - Unexpected completion
-     - a completion on ``w_in`` that matches no valid host entry (see below)
+     - a completion on ``w_in``, released by the gate, that matches no valid host entry (see
+       below)
    * - 4
      - ERR_COR received
      - error message 0x30
@@ -365,8 +368,14 @@ While port *p* is contained:
 Software releases the port by writing 1 to ``DPC_STATUS.TRIGGER_STATUS``. The release takes
 effect once both tracker walks are done and the buffer holds no TLP of the port. Until then
 ``TRIGGER_STATUS`` and ``DPC_STATUS.BUSY`` read 1 and the port stays contained. On release the
-mark and ``TRIGGER_REASON`` return to 0 and ``w_contain[p]`` falls. Read-table entries of the port that were marked
-during containment stay marked, so late completions for them are dropped after the release too.
+mark and ``TRIGGER_REASON`` return to 0 and ``w_contain[p]`` falls. Read-table entries of the port
+that were marked during containment stay marked, so late completions for them are dropped after the
+release too.
+
+``BUSY`` is set in the cycle the port becomes contained. It stays set until the read-table walk has
+marked the port's reads and the host walk has answered every host entry of the port, and it is set
+again from a release request until the release takes effect. The last abort of the host walk may
+still wait on ``e_scpl`` when ``BUSY`` falls. While ``TRIGGER_STATUS`` reads 0, ``BUSY`` reads 0.
 
 Device reads and the read table
 -------------------------------
@@ -375,7 +384,11 @@ The read table has ``TRACKER_ENTRIES`` entries (512 as built). The transaction l
 MRd only against a non-posted credit. After a core reset it holds no credits. The block grants
 ``TRACKER_ENTRIES`` credits, one ``w_in_np_credit`` pulse a cycle, once ``e_cpl_flushed`` is
 high. Later it returns one credit when an entry is freed and one when an MRd is dropped at the
-gate, at most one pulse a cycle, queueing the rest.
+gate, at most one pulse a cycle, queueing the rest. An MRd that was given a sequence number
+always returns its credit, also when it is left open and then closed as malformed by a following
+first beat, because it reaches the gate and is dropped there. An MRd whose own first beat closes a
+TLP left open is discarded without a sequence number and never returns its credit, so the
+transaction layer loses that credit until the next core reset.
 
 A released MRd takes a free entry, which stores its requester ID, tag, port, TC, Attr (bit 2 from
 ``hdr[18]``, bits 1:0 from ``hdr[13:12]``) and Address[6:0] (formed as for host requests below). It leaves on ``e_req`` with a 10-bit tracker tag: bit 9 the generation, bits 8:0
@@ -407,22 +420,37 @@ set). Both are 0 for I/O and configuration requests. It leaves on
 ``w_out`` to ``e_hreq_port`` (only the first dword of ``w_out_data`` carries information) with
 its tag replaced by an 8-bit host tag: bit 7 the reset
 generation, bit 6 the entry's own generation, bits 5:0 the entry index, and T9 and T8 clear. Its
-data dword goes in ``w_out_data[31:0]``. ``e_hreq_ready`` is low while every entry is in use, or while the requests already taken could
+data dword goes in ``w_out_data[31:0]``. The value of the entry generations after a core reset is not
+part of the interface, so a device must return the tag as it received it and must not expect a
+particular bit 6 in the first tag of an entry. ``e_hreq_ready`` is low while every entry is in use, or while the requests already taken could
 claim every remaining entry.
 
 The device's completion enters on ``w_in``, is checked and gated like any TLP, and is looked up
-by its tag. It matches when the entry is valid, both generation bits agree and the entry's port is
+by its tag when the gate releases it. A completion dropped at the gate (by a failed check, at or
+above the mark, or blocked) gets no lookup, so it frees no entry and does not set error bit 3. It
+matches when the entry is valid, both generation bits agree and the entry's port is
 the TLP's port. A matched completion leaves on ``e_req`` with the host's tag restored, and frees
 the entry when it is the last (the rule of the read table). An unmatched one is dropped and sets
 error bit 3 of its port.
 
-Every host request gets exactly one answer: the device's completions, or one completer abort.
+Every host request is ended exactly once, either by its last completion or by one completer abort.
 An entry is answered with a completer abort and freed when its port is contained (see above) and
 when it times out. A timer ticks every (``HOST_TIMEOUT`` + 1) × 256 cycles. An entry times out
 at the third tick after it was allocated, so between 2 and 3 tick periods. Aborts leave
 ``e_scpl`` at most one every three cycles, so when many entries expire together the last abort
-can follow its tick by about 200 cycles, more under ``e_scpl_ready`` backpressure. An abort toggles the
-entry's own generation, so a late completion for it is dropped as unexpected.
+can follow its tick by about 200 cycles, more under ``e_scpl_ready`` backpressure. When the device
+splits its answer into several completions and the entry times out or its port is contained before
+the last one, the completions already looked up are still forwarded on ``e_req``, the abort ends
+the request on ``e_scpl``, and the remaining completions are dropped. The abort can leave
+``e_scpl`` while such a completion still waits for ``e_req_ready``. The order between the two
+ports is not defined, and a receiver must not depend on it.
+
+An abort toggles the entry's own generation, so a late completion for it misses and is dropped
+with error bit 3. The entry generation is a single bit, so after a second abort of the same entry a
+late completion for the first request matches again and can be taken as an answer to the request
+that holds the entry then. A device must therefore not answer a host request after its completer
+abort. This is a known limit of the block, which catches such a late completion only until the
+entry has been aborted once more.
 
 A completer abort on ``e_scpl`` has this header, and ``e_scpl_port`` gives the port:
 
@@ -445,9 +473,11 @@ Order on ``w_out``
 ------------------
 
 ``w_out`` carries fabric completions and host posted writes from ``e_cpl`` and host requests from
-``e_hreq``, in the order they were accepted on their inputs. A beat accepted on ``e_cpl`` in the
-same cycle as a request on ``e_hreq`` goes first. TLPs that are dropped take no place. The beats of
-one TLP are never interleaved with another.
+``e_hreq``, in the order they were accepted on their inputs. A TLP on ``e_cpl`` takes its place
+with its first beat, and goes first when that beat is accepted in the same cycle as a request on
+``e_hreq``. A host request accepted after the first beat of a multi-beat ``e_cpl`` TLP therefore
+waits for the whole TLP, even while its later beats are still to come. TLPs that are dropped take
+no place. The beats of one TLP are never interleaved with another.
 
 Registers
 ---------
@@ -512,7 +542,8 @@ every register lives in the ``clk`` domain and ``apb_pready`` waits for the cros
      - [6:0] COUNT, [8] OVERFLOW, [31] CLEAR
      - RO, CLEAR write 1 (reads 0)
      - 0
-     - records held; an error was not logged because the log was full; empties the log
+     - records held; an error was not logged because the log was full; empties the log and
+       clears OVERFLOW
    * - 0x1C
      - LOG_SEL
      - [5:0] RECORD, [10:8] WORD
@@ -576,6 +607,13 @@ every register lives in the ``clk`` domain and ``apb_pready`` waits for the cros
 A hardware event that sets a status bit in the same cycle as a write that clears it leaves the bit
 set.
 
+``HOST_USE`` counts host-table entries. A request is counted from the cycle it takes its entry,
+which can be some cycles after it was accepted (up to three requests wait in input slots), and a
+request to a contained port takes none. An entry is freed at the lookup of its last completion,
+before that completion leaves on ``e_req``, or when its abort is chosen, before the abort leaves on
+``e_scpl``. ``HOST_USE`` therefore equals the number of host requests still open only while
+``e_hreq``, ``e_req`` and ``e_scpl`` are idle.
+
 Header log
 ~~~~~~~~~~
 
@@ -593,8 +631,8 @@ With the log full the record is lost and OVERFLOW is set, and the records alread
    * - [159:128]
      - its prefix (0 when absent)
    * - [223:160]
-     - timestamp: a 64-bit count of ``clk`` cycles since the core reset, taken when the check
-       ends
+     - timestamp: a 64-bit count of ``clk`` cycles that reads 0 in the first cycle after the core
+       leaves reset, taken four cycles after the cycle in which the TLP's last beat was accepted
    * - [230:224]
      - the TLP's unmasked error bits
    * - [231]
@@ -610,8 +648,12 @@ RAS outputs
 ~~~~~~~~~~~
 
 ``ras_err_cor``, ``ras_err_nonfatal`` and ``ras_err_fatal`` pulse high for one ``clk`` cycle for
-each unmasked error of that severity (one pulse per TLP and severity). ``ras_contained[p]`` equals
-``w_contain[p]``. ``ras_irq`` is high while any port has TRIGGER_STATUS and INT_EN both set.
+each unmasked error of that severity (one pulse per TLP and severity). The pulse for an error
+found by the check comes five cycles after the cycle in which the TLP's last beat was accepted
+(for a TLP closed by a first beat, that beat). The pulse for error bit 3 follows the lookup at the
+gate instead. ``ras_contained[p]`` equals ``w_contain[p]``. ``ras_irq`` is high while any port has
+TRIGGER_STATUS and INT_EN both set. It is registered and follows both bits one cycle later, so with
+INT_EN set it rises and falls in the same cycle as ``w_contain[p]``.
 
 Resets
 ------
@@ -629,9 +671,8 @@ Resets
        outputs are low, and every APB access, pending or new, completes with ``apb_pslverr``.
    * - ``presetn`` alone
      - Only the APB side returns to reset. ``apb_pready`` is low from two ``pclk`` cycles after
-       ``presetn`` falls until it rises. Core
-       registers keep their values. An access cut by the reset is performed once or not at all, provided the APB master is reset
-with it.
+       ``presetn`` falls until it rises. Core registers keep their values. An access cut by the
+       reset is performed once or not at all, provided the APB master is reset with it.
    * - both
      - As ``rst_n``, and the APB side as ``presetn``.
 
@@ -657,14 +698,18 @@ Where requests meet
    * - A walk reads an entry that is freed and reused in the same bank
      - The walk does not mark an entry that was freed or handed out again after it read it, so
        the new owner is never marked.
-   * - ``e_cpl`` traffic around containment
+   * - ``e_cpl`` and ``e_hreq`` traffic around a change of ``w_contain[p]``
      - A TLP on ``e_cpl`` is judged against containment at its lookup, one or two cycles after it
-       was accepted. TLPs accepted up to four cycles before ``w_contain[p]`` rises may still be
-       delivered.
+       was accepted, and a request on ``e_hreq`` one cycle after it was accepted. ``e_cpl`` TLPs
+       accepted in the four cycles before ``w_contain[p]`` rises or falls, and ``e_hreq`` requests
+       accepted in the four cycles before it falls, may be handled as for either state of the port,
+       and a receiver must not depend on which. Outside these windows an ``e_cpl`` TLP is handled
+       by the level of ``w_contain[p]`` in the cycle it was accepted, apart from completions for
+       marked read-table entries.
    * - A host request whose port is contained after it took its entry
      - It is not sent on ``w_out``, and the host walk answers it with a completer abort.
-   * - A host request accepted while its port is contained, or waiting for ``w_out`` when its
-       port becomes contained
+   * - A host request accepted while its port is contained (except in the four cycles before
+       ``w_contain[p]`` falls), or waiting for ``w_out`` when its port becomes contained
      - It is never sent on ``w_out`` and gets exactly one completer abort, even if the release
        takes effect first.
    * - Record write and APB read of ``LOG_DATA`` on one log
@@ -688,8 +733,9 @@ Where requests meet
    * - A second trigger while contained
      - The mark moves only to an older number. The error is logged as usual.
    * - A completion and an abort for one host entry
-     - Whichever frees the entry first answers the host. The other is dropped, and a dropped
-       device completion sets error bit 3.
+     - A lookup in the same cycle goes first. Whichever frees the entry first ends the request,
+       and completions forwarded before an abort stay forwarded. A completion that misses because
+       of the abort is dropped and sets error bit 3.
    * - ``e_cpl`` and ``e_hreq`` accepted in one cycle
      - The ``e_cpl`` TLP goes first on ``w_out``.
    * - A status bit set by hardware and cleared by APB in one cycle

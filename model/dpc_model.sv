@@ -270,9 +270,6 @@ package dpc_model_pkg;
     bit [1:0] port = 0;
     int length = 0;
     bit doomed = 0;
-    longint t_issue = 0;
-    int bytes_left = 0;
-    int dwords_sent = 0;
     bit [6:0] lower_address = 0;
     int p2p_target;
     int id = 0;
@@ -389,14 +386,11 @@ package dpc_model_pkg;
     int reason_set[4];
     longint rise_deadline[4];
     int trigger_index[4];
-    longint t_rise[4];
     longint t_fall[4];
-    longint t_release_write[4];
     sw_window windows[$];
     int window_count;
     sw_window open_window[4];
     bit window_open[4];
-    bit sw_pending[4];
 
     // logs
     log_list logs[4];
@@ -415,7 +409,6 @@ package dpc_model_pkg;
     host_rec hosts[int];
     host_rec host_by_index[int];
     bit host_index_gen[int];
-    int host_count;
     bit read_gen;
     bit read_gen_known;
     bit host_gen;
@@ -441,7 +434,6 @@ package dpc_model_pkg;
     int count_logged;
     int count_pulses;
     int count_host_answers;
-    int count_drops;
 
     // callbacks to the bench agents are through these queues
     read_rec new_reads[$];
@@ -467,7 +459,6 @@ package dpc_model_pkg;
       count_logged = 0;
       count_pulses = 0;
       count_host_answers = 0;
-      count_drops = 0;
       t_reset_exit = 0;
       stamp_offset = 0;
       wout_now_valid = 0;
@@ -496,11 +487,8 @@ package dpc_model_pkg;
         reason_set[p] = 0;
         rise_deadline[p] = 0;
         trigger_index[p] = -1;
-        t_rise[p] = -1000000;
         t_fall[p] = -1000000;
-        t_release_write[p] = 0;
         window_open[p] = 0;
-        sw_pending[p] = 0;
         logs[p] = new();
         log_overflow[p] = 0;
       end
@@ -654,32 +642,29 @@ package dpc_model_pkg;
       return FATE_PASS;
     endfunction
 
-    // a TLP that triggers; with a software trigger pending the older number wins
-    function void start_trigger(bit [1:0] port, int reason, int seq, int index, bit in_window);
+    // a TLP that triggers. A blocked one never moves the mark, one numbered before a software
+    // trigger moves it down to its own number, and one in a trigger's race window may do either.
+    function void start_trigger(bit [1:0] port, int reason, int seq, int index, fate_e place);
+      if (place == FATE_DROP) return;
       if (pstate[port] == PORT_IDLE) begin
         pstate[port] = PORT_RISING;
         reason_set[port] = 1 << reason;
-        mark_known[port] = 1;
-        mark_value[port] = seq;
         trigger_index[port] = index;
         rise_deadline[port] = now + 400;
-      end else if (sw_pending[port] || (pstate[port] == PORT_RISING && trigger_index[port] < 0)) begin
-        // the software trigger has not been seen at the pins yet
+      end else if (pstate[port] == PORT_RISING) begin
         reason_set[port] |= 1 << reason;
-        if (in_window) begin
-          mark_known[port] = 0;
-        end else begin
-          mark_known[port] = 1;
-          mark_value[port] = seq;
-        end
+        if (trigger_index[port] < 0) trigger_index[port] = index;
       end
-      if (!in_window) tlp_blocked[port] = 1;
+      mark_known[port] = place == FATE_PASS;
+      mark_value[port] = seq;
+      tlp_blocked[port] = 1;
     endfunction
 
     // ------------------------------------------------------------------
     // w_in: one TLP was accepted, its last beat in this cycle
     function void win_accept(dpc_tlp tlp);
       ereq_item item = new();
+      fate_e place;
       bit [6:0] errors;
       bit triggers;
       bit [1:0] port = tlp.port;
@@ -697,7 +682,8 @@ package dpc_model_pkg;
       item.errors = errors;
 
       // fate at the gate
-      item.fate = mark_fate(port, tlp.t_sop, item.window_id);
+      place = mark_fate(port, tlp.t_sop, item.window_id);
+      item.fate = place;
       item.window = item.window_id != 0;
       if ((errors & 7'b0000111) != 0 || item.kind == CLASS_ERRMSG || item.kind == CLASS_ILLEGAL) item.fate = FATE_DROP;
 
@@ -718,9 +704,8 @@ package dpc_model_pkg;
       item.index = ereq_index;
       if (triggers) begin
         int reason = (errors[2:0] != 0) ? 0 : (errors[ERR_FATAL] ? 2 : 1);
-        start_trigger(port, reason, item.seq, item.index, item.window);
+        start_trigger(port, reason, item.seq, item.index, place);
       end
-      if (item.fate == FATE_DROP) count_drops++;
       ereq_q.push_back(item);
     endfunction
 
@@ -764,7 +749,7 @@ package dpc_model_pkg;
         np_either--;
         np_outstanding--;
       end
-      if (item.window) record_window(item, 0);
+      if (item.window && item.fate == FATE_EITHER) record_window(item, 0);
     endfunction
 
     function void record_window(ereq_item item, bit released);
@@ -857,9 +842,6 @@ package dpc_model_pkg;
       read.orig_hdr = item.tlp.hdr;
       read.port = item.tlp.port;
       read.length = hdr_length(item.tlp.hdr);
-      read.t_issue = now;
-      read.bytes_left = 4 * read.length;
-      read.dwords_sent = 0;
       read.lower_address = req_address_low(item.tlp.hdr);
       read.p2p_target = -1;
       read.id = item.tlp.id;
@@ -1052,7 +1034,6 @@ package dpc_model_pkg;
 
     function void host_forwarded(host_rec rec, bit [7:0] tag);
       int index = int'(tag[5:0]);
-      bit expected_gen;
       if (!host_gen_known) begin
         host_gen = tag[7];
         host_gen_known = 1;
@@ -1162,7 +1143,6 @@ package dpc_model_pkg;
         return;
       end
       pstate[port] = PORT_CONTAINED;
-      t_rise[port] = now;
       foreach (reads[index]) if (reads[index].port == port) reads[index].doomed = 1;
       foreach (hosts[id]) if (hosts[id].answer == 0 && hosts[id].port == port) hosts[id].ever_contained = 1;
       soften_wout(port, 1);
@@ -1246,10 +1226,8 @@ package dpc_model_pkg;
         mark_known[port] = 0;
         trigger_index[port] = -1;
         rise_deadline[port] = now + 100000;
-        sw_pending[port] = 1;
       end else if (pstate[port] == PORT_RISING) begin
         reason_set[port] |= 1 << 3;
-        sw_pending[port] = 1;
       end
     endfunction
 
@@ -1266,13 +1244,11 @@ package dpc_model_pkg;
         sw_block_after[port] = now;
       end
       if (pstate[port] == PORT_RISING && rise_deadline[port] > now + 4) rise_deadline[port] = now + 4;
-      sw_pending[port] = 0;
     endfunction
 
     function void release_write(bit [1:0] port);
       if (pstate[port] == PORT_CONTAINED) begin
         pstate[port] = PORT_FALLING;
-        t_release_write[port] = now;
       end
     endfunction
 

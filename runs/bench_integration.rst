@@ -70,3 +70,31 @@ and each needs a better test, not a change of design:
    * - ``dpc_reg_core.v:138``, ``ack`` cleared instead of set
      - no run checks that an APB access after a core reset completes without ``pslverr``
        before the handshake has returned to idle
+
+Second bench round (run func_s6)
+--------------------------------
+
+The bench gained runs of the cases behind the read-bank and register survivors, and the model
+follows the contract's host-answer rule. On the RTL with the copied ``w_out`` select flops, the
+run ``signoff run --only bench,coverage,mutants -j 8`` (run func_s6) gave::
+
+    PASS  bench        16 of 16 items passed, 1198 s
+    PASS  coverage     3 of 3 items passed, 1202 s
+    PASS  mutants      2 of 2 items passed, 2283 s
+            note: survivor 12 (all): rtl/dpc_pwb_gate.v:169: 'unblocked == 8'd0' stuck at 1, in the logic of u_pwb.u_gate.pwb_hwalk_ok
+            note: survivor 100 (control): rtl/dpc_hdr_log.v:103: 'clear | !full' stuck at 1, in the logic of u_log.write
+
+Lines are 99.0% covered (919 of 928) and branches 98.7% (457 of 463). The mutants give 29 of 30
+over all modules and 19 of 20 in control logic. The read-bank and register survivors are now
+caught. Two survive and still need a better test:
+
+- ``dpc_pwb_gate.v:169`` only makes an abort come a cycle earlier in a case where the completion
+  is dropped anyway, so no run tells the two apart yet.
+- ``dpc_hdr_log.v:103`` is masked in every run so far. The run that fills the log does not read
+  the oldest record back after the full write.
+
+A weakness found while the contract was brought up to date: when a split host answer meets an
+entry timeout, the abort can leave ``e_scpl`` while an earlier completion still waits for
+``e_req_ready``. The model expects the completions first, so a run that holds ``e_req_ready`` low
+at that moment would fail although the RTL keeps the contract. No run does so yet.
+

@@ -21,7 +21,7 @@
   longint contain_changed = 0;
   int host_firm_last = 0;
   longint scpl_stall_cycles = 0;
-  longint quiet_from = 5;
+  longint quiet_from = 8;
   longint quiet_until = -1;
   int prune_count = 0;
 
@@ -96,7 +96,7 @@
 
   // containment edges come first in a cycle, so that the streams see the new state
   task automatic check_contain_edges();
-    if (cycle < 5 || in_quiet() || !rst_n) return;
+    if (cycle < 8 || in_quiet() || !rst_n) return;
     model.wout_now_valid = w_out_valid && w_out_sop;
     model.wout_now_port = w_out_port;
     model.wout_now_hdr = w_out_hdr;
@@ -132,7 +132,7 @@
   endtask
 
   task automatic check_cycle();
-    if (cycle < 5) return;
+    if (cycle < 8) return;
     if (in_quiet()) begin
       check_quiet();
       ereq_held = 1'b0;

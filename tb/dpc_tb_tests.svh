@@ -22,7 +22,7 @@
   endtask
 
   // both resets from power-up, then the credit grant
-  task automatic start_run(bit wait_credits = 1'b1);
+  task automatic start_run();
     rst_n = 1'b0;
     presetn = 1'b0;
     core_reset_active = 1'b1;
@@ -37,7 +37,7 @@
     core_reset_active = 1'b0;
     flushed_since_reset = 1'b1;
     model.t_reset_exit = cycle;
-    if (wait_credits) wait_credit_grant();
+    wait_credit_grant();
   endtask
 
   task automatic wait_credit_grant();
@@ -80,7 +80,7 @@
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     t_rst_fall = cycle;
-    quiet_from = cycle + 5;
+    quiet_from = cycle + 6;
     e_cpl_flushed = 1'b0;
     flushed_since_reset = 1'b0;
     flush_agents();
@@ -200,9 +200,9 @@
     if (finished) return;
     finished = 1'b1;
     if (fail_count > 0) dump_state();
-    $display("SUMMARY test %s cycles %0d: %0d TLPs in, %0d e_req TLPs, %0d w_out TLPs, %0d aborts, %0d records, %0d pulses, %0d APB accesses, %0d checks",
-             test_name, cycle, win_tlps, model.count_ereq, model.count_wout, model.count_scpl, model.count_logged,
-             model.count_pulses, apb_count, check_count);
+    $display("SUMMARY test %s cycles %0d: %0d TLPs in, %0d e_req TLPs, %0d w_out TLPs, %0d aborts, %0d host answers, %0d records, %0d pulses, %0d APB accesses, %0d checks",
+             test_name, cycle, win_tlps, model.count_ereq, model.count_wout, model.count_scpl, model.count_host_answers,
+             model.count_logged, model.count_pulses, apb_count, check_count);
     if (fail_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d failures)", fail_count);
     $finish;
@@ -319,6 +319,8 @@
     send_and_wait(make_msg(0, 8'h33, 3'b000));
     send_and_wait(make_msg(0, 8'h30, 3'b010));
     send_and_wait(make_msg(0, 8'h7F, 3'b010, 4));
+    send_and_wait(make_msg(0, 8'h31, 3'b000, 2));
+    send_and_wait(with_errors(make_msg(0, 8'h33, 3'b000), 1'b1, 1'b0));
     tlp = make_mrd(0, 4, 1'b0);
     tlp.hdr[31:29] = 3'b000;
     tlp.hdr[28:24] = 5'b10000;
@@ -571,6 +573,7 @@
 
     // software trigger while an older triggering TLP is still buffered: the mark moves down to it
     ereq_ready_mode = READY_OFF;
+    for (int i = 0; i < 20; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
     for (int i = 0; i < 5; i++) win_q.push_back(make_mwr(2, 4, 1'b1));
     win_q.push_back(with_errors(make_mwr(2, 4, 1'b1), 1'b1, 1'b0));
     for (int i = 0; i < 4; i++) begin
@@ -789,6 +792,22 @@
     if (p2p_pending != 0) bench_fail($sformatf("%0d peer reads never completed", p2p_pending));
     group_ok("peer reads");
 
+    // a walk of port 2 over a table held nearly full by every port
+    fabric_hold_all = 1'b1;
+    for (int i = 0; i < 500; i++) win_q.push_back(make_mrd(2'(i % 4), 2, 1'b0));
+    wait_sent();
+    hold_until_used(500);
+    win_port_hold[2] = 1'b1;
+    reg_write(port_reg(2, R_DPC_CTRL), 32'h0000_0008);
+    wait_contain(2, 1'b1);
+    wait_cycles(400);
+    reg_write(port_reg(2, R_DPC_STATUS), 32'h0000_0001);
+    wait_contain(2, 1'b0, 5000);
+    win_port_hold[2] = 1'b0;
+    fabric_hold_all = 1'b0;
+    drain();
+    group_ok("walk full");
+
     // a walk of port 0 while completions free entries and port 1 reads reuse them
     fabric_latency_min = 2;
     fabric_latency_max = 20;
@@ -887,6 +906,52 @@
     reg_write(port_reg(1, R_DPC_STATUS), 32'h0000_0001);
     wait_contain(1, 1'b0);
     device_mode[1] = DEVICE_ANSWER;
+
+    // a completion still in the buffer when a software trigger contains its port
+    device_mode[0] = DEVICE_HOLD;
+    send_host_request(make_host_request(0, HOST_MRD, 16));
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    wait_held(2);
+    ereq_ready_mode = READY_OFF;
+    for (int i = 0; i < 20; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
+    wait_sent();
+    device_release_one(0, DEVICE_ANSWER);
+    wait_sent();
+    reg_write(port_reg(0, R_DPC_CTRL), 32'h0000_0008);
+    wait_contain(0, 1'b1);
+    wait_cycles(100);
+    ereq_ready_mode = READY_ON;
+    device_held.delete();
+    drain();
+    if (model.hosts_open() != 0) bench_fail("a host request to the contained port was not answered");
+    reg_write(port_reg(0, R_DPC_STATUS), 32'h0000_0001);
+    wait_contain(0, 1'b0);
+    device_mode[0] = DEVICE_ANSWER;
+
+    // a software trigger swept across a completion on its way to the gate: each request gets
+    // one answer, and a completion below the mark is never missed by its lookup
+    for (int step = 0; step < 24; step++) begin
+      device_mode[0] = DEVICE_HOLD;
+      send_host_request(make_host_request(0, HOST_CFGRD));
+      wait_held(1);
+      background_done = 1'b0;
+      fork
+        begin
+          reg_write(port_reg(0, R_DPC_CTRL), 32'h0000_0008);
+          background_done = 1'b1;
+        end
+      join_none
+      #(2.0 + 0.9 * step);
+      device_release_one(0, DEVICE_ANSWER);
+      wait_background();
+      wait_contain(0, 1'b1);
+      device_held.delete();
+      drain();
+      reg_write(port_reg(0, R_DPC_STATUS), 32'h0000_0001);
+      wait_contain(0, 1'b0);
+    end
+    device_mode[0] = DEVICE_ANSWER;
+    reg_check(port_reg(0, R_ERR_STATUS), "after the trigger sweep");
     group_ok("buffered completion");
 
     // completer aborts for a contained port, at once for new requests, and late answers
@@ -988,7 +1053,17 @@
     for (int i = 0; i < 4; i++) send_host_request(make_host_request(2'(i), HOST_MRD, 4));
     wait_sent();
     wait_cycles(40);
+    background_done = 1'b0;
+    fork
+      begin
+        apb_access(R_HOST_TIMEOUT, 1'b0, 32'h0, 4'h0, data, err);
+        if (!err && data != 32'h0000_003F) bench_fail($sformatf("apb: read cut by a core reset returned %08h", data));
+        background_done = 1'b1;
+      end
+    join_none
+    wait_cycles(8);
     core_reset(20, 1'b1, 1'b0);
+    wait_background();
     wait_cycles(3);
     core_reset(16, 1'b1, 1'b0);
     fabric_hold_all = 1'b0;
@@ -1012,18 +1087,65 @@
     wait_credit_grant();
     drain();
     check_all_registers("after the first-cycle accesses");
+
+    // the same with an access cut by the core reset just before
+    win_q.push_back(make_mwr(0, 4, 1'b1));
+    core_reset_first_cycle(1'b1);
+    raise_flushed_when_drained();
+    wait_credit_grant();
+    drain();
+    check_all_registers("after a cut access");
     group_ok("first cycle");
+
+    // a short core reset across a software-trigger write: the write is never performed again
+    // after the reset, so no port is contained afterwards
+    for (int step = 0; step < 14; step++) begin
+      background_done = 1'b0;
+      fork
+        begin
+          bit [31:0] cut_data;
+          bit cut_err;
+          apb_access(port_reg(3, R_DPC_CTRL), 1'b1, 32'h0000_0008, 4'hF, cut_data, cut_err);
+          background_done = 1'b1;
+        end
+      join_none
+      #(2.0 + 1.25 * step);
+      core_reset_begin();
+      #16;
+      core_reset_end(1'b0);
+      wait_background();
+      wait_cycles(60);
+      if (w_contain != 0) bench_fail($sformatf("a software trigger cut by a core reset was performed again (step %0d)", step));
+      raise_flushed_when_drained();
+    end
+    wait_credit_grant();
+    drain();
+    check_all_registers("after cut triggers");
+    group_ok("no repeat");
   endtask
 
-  // rst_n rises with traffic already offered and an APB access starting
-  task automatic core_reset_first_cycle();
+  // rst_n rises with traffic already offered and an APB access starting; with cut set, an
+  // access is waiting for pready when rst_n falls
+  task automatic core_reset_first_cycle(bit cut = 1'b0);
     bit [31:0] data;
     bit err;
+    if (cut) begin
+      background_done = 1'b0;
+      fork
+        begin
+          bit [31:0] cut_data;
+          bit cut_err;
+          apb_access(port_reg(2, R_ERR_MASK), 1'b1, 32'h0000_0015, 4'hF, cut_data, cut_err);
+          background_done = 1'b1;
+        end
+      join_none
+      repeat (3) @(negedge pclk);
+    end
     @(negedge clk);
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     t_rst_fall = cycle;
-    quiet_from = cycle + 5;
+    quiet_from = cycle + 6;
     e_cpl_flushed = 1'b0;
     flushed_since_reset = 1'b0;
     flush_agents();
@@ -1031,6 +1153,7 @@
     credits = 0;
     credits_granted = 0;
     #30;
+    if (cut) wait_background();
     @(negedge pclk);
     #(2.0);
     rst_n = 1'b1;
@@ -1165,6 +1288,9 @@
     reg_write(R_HOST_TIMEOUT, 32'h0000_0000);
     check_all_registers("zeros");
 
+    // transfers back to back, psel held between them
+    apb_burst();
+
     // read-only registers ignore writes
     for (int p = 0; p < 4; p++) begin
       reg_write(port_reg(p, R_DPC_MARK), 32'hFFFF_FFFF);
@@ -1251,6 +1377,7 @@
     reg_check(port_reg(0, R_LOG_STATUS), "overflow");
     log_check(0, 63);
     log_check(0, 0, 8'h81);
+    for (int record = 1; record < 63; record++) log_check(0, record, 8'h80);
     reg_write(port_reg(0, R_LOG_STATUS), 32'h8000_0000, 4'b0111);
     reg_check(port_reg(0, R_LOG_STATUS), "clear without its lane");
     reg_write(port_reg(0, R_LOG_STATUS), 32'h8000_0000);
