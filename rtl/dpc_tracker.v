@@ -755,6 +755,42 @@ module dpc_tracker #(
     wire         out_next_eop  = pick_host || cpl_head_slot[SLOT_EOP];
     wire [643:0] out_q;
 
+    // Copies of the slot-select flops for the data bits. With one select net for all 644 bits,
+    // the routed select lost about 200 ps in wire and slew (run final_4). The 480 data bits,
+    // which only follow the e_cpl head, now take their select from a copy of the flops behind
+    // it for each group of 60 bits. keep stops synthesis from merging the copies again.
+    localparam OUT_GROUPS     = 8;
+    localparam OUT_GROUP_BITS = 480 / OUT_GROUPS;
+    wire [479:0] out_next_data;
+    genvar       group;
+
+    generate
+        for (group = 0; group < OUT_GROUPS; group = group + 1) begin : g_out_select
+            reg [1:0] head_copy;
+            reg       offer_copy;
+            reg       ready_copy;
+            reg       empty_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    head_copy  <= 2'd0;
+                    offer_copy <= 1'b0;
+                end else begin
+                    head_copy  <= cpl_head_now + {1'b0, cpl_drop_now};
+                    offer_copy <= offer_cpl;
+                end
+                ready_copy <= w_out_ready;
+                empty_copy <= !w_out_valid;
+            end
+
+            wire [1:0] head_now = head_copy + {1'b0, offer_copy && (ready_copy || empty_copy)};
+
+            assign out_next_data[group*OUT_GROUP_BITS +: OUT_GROUP_BITS] =
+                cpl_slot_q[head_now*SLOT_BITS + 32 + group*OUT_GROUP_BITS +: OUT_GROUP_BITS];
+        end
+    endgenerate
+
     dpc_trk_gated_reg #(
         .WIDTH(644),
         .RESET(0)
@@ -763,8 +799,7 @@ module dpc_tracker #(
         .rst_n  (rst_n),
         .scan_en(scan_en),
         .load   (out_load),
-        .d      ({out_next_sop, out_next_eop, out_next_port, out_next_hdr, cpl_head_slot[511:32],
-                  out_next_low}),
+        .d      ({out_next_sop, out_next_eop, out_next_port, out_next_hdr, out_next_data, out_next_low}),
         .q      (out_q)
     );
 
