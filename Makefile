@@ -7,14 +7,15 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/waterbuck_dpc.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test function four_state model scan_test measure signoff early views picture clean
+.PHONY: help ci test function four_state model scan_test measure signoff bumps early views picture clean
 
 help:
 	@echo "make ci          checks run on every landing (function, four-state, flow to placement, early, floorplan)"
-	@echo "make function    signoff lock, design, bench and mutants on the RTL"
+	@echo "make function    signoff lock, design, bench, coverage and mutants on the RTL"
 	@echo "make four_state  four-state reset simulation (Icarus)"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make flow-place  synthesis, floorplan, grid, taps, scan flops and placement"
+	@echo "make views       every stage to GDS and the hand-off views"
 	@echo "make signoff     every stage to GDS, the full sign-off and the project's own measurements"
 
 include flow/flow.mk
@@ -22,7 +23,7 @@ include flow/flow.mk
 
 # function checks on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 four_state:
 	bash tests/four_state/run.sh
@@ -54,6 +55,21 @@ picture:
 	LAYOUT_DB=$(PICTURE_DB) LAYOUT_DUMP=$(FLOW_BUILD)/layout_dump.txt \
 	    openroad -no_init -no_splash -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(FLOW_BUILD)/layout_dump.txt $(PICTURE) 400
+
+# every stage to GDS and the hand-off views
+views: flow-place flow-check flow-stitch flow-cts flow-grt flow-route flow-eco flow-finish flow-views
+
+# The bump feed points follow the routed grid; the committed copy must equal a
+# fresh one.
+bumps: flow-finish
+	BUMP_DB=$(FLOW_BUILD)/results/6_final.odb BUMP_TOML=$(FLOW_BUILD)/bumps.toml \
+	    openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+	diff signoff/waterbuck_dpc.bumps.toml $(FLOW_BUILD)/bumps.toml
+
+# full sign-off of the rebuilt design, then the project's own measurements
+signoff: views bumps
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) scan_test measure
 
 ci: function four_state flow-place flow-check early
 

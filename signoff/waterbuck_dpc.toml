@@ -1,4 +1,4 @@
-include = "signoff/waterbuck_dpc.limits.toml"
+include = ["signoff/waterbuck_dpc.limits.toml", "signoff/waterbuck_dpc.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -51,6 +51,62 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings and asynchronous inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets, released in each clock through dpc_sync (u_core_rst_sync, u_apb_rst_sync, u_apb_core_rst_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_slave.req", "u_regs.u_core.ack"]
+reason = "levels of the four-phase APB handshake, each through dpc_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_slave.req_addr", "u_regs.u_slave.req_strb", "u_regs.u_slave.req_wdata", "u_regs.u_slave.req_write"]
+reason = "held from the request's rise until its acknowledge; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.ack_rdata", "u_regs.u_core.ack_error"]
+reason = "held from the acknowledge's rise until the request falls; the slave takes them only on the synchronized acknowledge"
+
+# outputs and inputs that the function leaves constant or unread
+
+[[allow]]
+what = "constant_output"
+names = ["e_req_hdr[15]"]
+reason = "TD: every TLP leaves e_req without its digest"
+
+[[allow]]
+what = "constant_output"
+names = ["e_scpl_hdr[0]", "e_scpl_hdr[1]", "e_scpl_hdr[2]", "e_scpl_hdr[3]", "e_scpl_hdr[4]",
+    "e_scpl_hdr[5]", "e_scpl_hdr[6]", "e_scpl_hdr[7]", "e_scpl_hdr[8]", "e_scpl_hdr[9]",
+    "e_scpl_hdr[10]", "e_scpl_hdr[11]", "e_scpl_hdr[14]", "e_scpl_hdr[15]", "e_scpl_hdr[16]",
+    "e_scpl_hdr[17]", "e_scpl_hdr[24]", "e_scpl_hdr[25]", "e_scpl_hdr[26]", "e_scpl_hdr[27]",
+    "e_scpl_hdr[28]", "e_scpl_hdr[29]", "e_scpl_hdr[30]", "e_scpl_hdr[31]", "e_scpl_hdr[32]",
+    "e_scpl_hdr[33]", "e_scpl_hdr[44]", "e_scpl_hdr[45]", "e_scpl_hdr[46]", "e_scpl_hdr[47]",
+    "e_scpl_hdr[48]", "e_scpl_hdr[49]", "e_scpl_hdr[50]", "e_scpl_hdr[51]", "e_scpl_hdr[52]",
+    "e_scpl_hdr[53]", "e_scpl_hdr[54]", "e_scpl_hdr[55]", "e_scpl_hdr[56]", "e_scpl_hdr[57]",
+    "e_scpl_hdr[58]", "e_scpl_hdr[59]", "e_scpl_hdr[60]", "e_scpl_hdr[61]", "e_scpl_hdr[62]",
+    "e_scpl_hdr[63]", "e_scpl_hdr[71]", "e_scpl_hdr[96]", "e_scpl_hdr[97]", "e_scpl_hdr[98]",
+    "e_scpl_hdr[99]", "e_scpl_hdr[100]", "e_scpl_hdr[101]", "e_scpl_hdr[102]", "e_scpl_hdr[103]",
+    "e_scpl_hdr[104]", "e_scpl_hdr[105]", "e_scpl_hdr[106]", "e_scpl_hdr[107]", "e_scpl_hdr[108]",
+    "e_scpl_hdr[109]", "e_scpl_hdr[110]", "e_scpl_hdr[111]", "e_scpl_hdr[112]", "e_scpl_hdr[113]",
+    "e_scpl_hdr[114]", "e_scpl_hdr[115]", "e_scpl_hdr[116]", "e_scpl_hdr[117]", "e_scpl_hdr[118]",
+    "e_scpl_hdr[119]", "e_scpl_hdr[120]", "e_scpl_hdr[121]", "e_scpl_hdr[122]", "e_scpl_hdr[123]",
+    "e_scpl_hdr[124]", "e_scpl_hdr[125]", "e_scpl_hdr[126]", "e_scpl_hdr[127]"]
+reason = "constant fields of the completer-abort header (Fmt, Type, Length, completer ID, status, BCM, dword 3)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[2]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+    "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a writable field in bits 30 to 16"
 
 [[macro]]
 name = "fakeregfile_128x64"
