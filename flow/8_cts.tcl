@@ -219,7 +219,9 @@ while {[[[$branch_root findITerm A] getNet] getName] ne "clk_root"} {
 set delay_count 0
 while {$gated_median - $direct_median > 15.0 && $delay_count < 4} {
     set branch_input [$branch_root findITerm A]
-    set delay_net [odb::dbNet_create $block "clk_direct_delay_$delay_count"]
+    # The net and its buffer take different names: a netlist reader refuses a
+    # cell and a wire of one name.
+    set delay_net [odb::dbNet_create $block "clk_direct_delay_net_$delay_count"]
     set delay_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] "clk_direct_delay_$delay_count"]
     [$delay_buffer findITerm A] connect [$block findNet clk_root]
     [$delay_buffer findITerm Y] connect $delay_net
@@ -335,6 +337,8 @@ puts "cts: $sram_moves of [dict size $sram_macros] macros moved off the nearest 
 detailed_placement
 estimate_parasitics -placement
 
+write_db $flow_build/post_tmp/8_tree.odb
+
 # Port budgets follow the tree from here on, through at_mean_arrival.
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -343,7 +347,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+# A setup margin of 20 ps: the first route lost up to 50 ps against the
+# estimates of this stage (run final_4). A hold margin of 20 ps ran out of
+# buffers (RSZ-0060 at 13,835).
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

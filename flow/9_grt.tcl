@@ -48,7 +48,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/9_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+# A setup margin of 20 ps: the first route lost up to 50 ps against the
+# estimates of this stage (run final_4). Hold keeps 10 ps, since 20 ps ran out
+# of buffers at the clock tree stage.
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/9_congestion_timing.rpt

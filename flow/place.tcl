@@ -78,7 +78,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp
+# A 30 ps setup margin: the first route lost up to 50 ps against the placement
+# estimates (run final_4).
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 
 detailed_placement
 check_placement -verbose

@@ -5,7 +5,7 @@ POST_VIEWS   := $(FLOW_BUILD)/views
 POST_SDC     := constraints/waterbuck_dpc_func.sdc constraints/waterbuck_dpc_ports.sdc \
                 constraints/waterbuck_dpc_crossings.sdc
 
-.PHONY: flow-stitch flow-cts flow-grt flow-route flow-finish flow-views flow-post-clean
+.PHONY: flow-stitch flow-cts flow-grt flow-route flow-eco flow-finish flow-views flow-post-clean
 
 # scan chains
 $(FLOW_BUILD)/7_stitch.odb: $(FLOW_BUILD)/6_place.odb flow/7_scan_stitch.tcl
@@ -22,9 +22,13 @@ $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/8_cts.odb flow/9_grt.tcl $(POST_SDC)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/9_grt.odb flow/10_drt.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_route.log flow/10_drt.tcl
 
+# timing ECO on extracted parasitics
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_route.odb flow/10_eco.tcl $(POST_SDC)
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_eco.log flow/10_eco.tcl
+
 # fill, final database, netlist and GDS; sign-off reads the synthesized
 # netlist from the same folder
-$(POST_RESULTS)/6_final.odb: $(FLOW_BUILD)/10_route.odb flow/11_finish.tcl
+$(POST_RESULTS)/6_final.odb: $(FLOW_BUILD)/10_eco.odb flow/11_finish.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/11_finish.log flow/11_finish.tcl
 
 $(POST_RESULTS)/6_final.gds $(POST_RESULTS)/6_final.v: $(POST_RESULTS)/6_final.odb
@@ -47,9 +51,10 @@ flow-stitch: $(FLOW_BUILD)/7_stitch.odb
 flow-cts: $(FLOW_BUILD)/8_cts.odb
 flow-grt: $(FLOW_BUILD)/9_grt.odb
 flow-route: $(FLOW_BUILD)/10_route.odb
+flow-eco: $(FLOW_BUILD)/10_eco.odb
 flow-finish: $(POST_RESULTS)/6_final.odb $(POST_RESULTS)/1_synth.v
 flow-views: $(POST_VIEWS)/waterbuck_dpc_slow.lib $(POST_VIEWS)/waterbuck_dpc_fast.lib $(POST_VIEWS)/waterbuck_dpc.lef
 
 flow-post-clean:
 	rm -rf $(POST_RESULTS) $(POST_VIEWS) $(FLOW_BUILD)/7_stitch.odb $(FLOW_BUILD)/8_cts.odb \
-	    $(FLOW_BUILD)/9_grt.odb $(FLOW_BUILD)/10_route.odb
+	    $(FLOW_BUILD)/9_grt.odb $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_eco.odb

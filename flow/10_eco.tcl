@@ -1,0 +1,159 @@
+# Timing ECO on the routed database against extracted parasitics at both
+# corners. With nothing to repair the routed database goes on unchanged.
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $flow_build/10_route.odb
+set block [ord::get_db_block]
+file mkdir $flow_build/reports $flow_build/post_tmp
+
+define_corners slow fast
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner suffix} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz \
+                        OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz \
+                        SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $vt $suffix]
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells [lmap cell $dont_use_cells {set cell */$cell}]]
+
+# The kit has one set of extraction rules; the same parasitics serve both
+# corners, read with -corner for each (one read left the fast corner's hold
+# 6 ps off elsewhere).
+proc extract_both {name} {
+    global platform_dir flow_build
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_build/post_tmp/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_build/post_tmp/$name.spef
+    }
+}
+
+proc report_slack {stage} {
+    set misses 0
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -max -scene $corner]
+        set hold [sta::worst_slack -min -scene $corner]
+        puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $stage $corner \
+            $setup [sta::total_negative_slack -max -scene $corner] \
+            $hold [sta::total_negative_slack -min -scene $corner]]
+        if {$setup < 0 || $hold < 0} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
+extract_both eco_before
+if {[report_slack before] == 0} {
+    puts "eco: nothing to repair"
+    write_db $flow_build/10_eco.odb
+    exit
+}
+
+# The resizer could not work on the routed database: repair_timing crashed in
+# the global router's callback on its first resized cell, and with incremental
+# global routing it stopped on routed nets (RSZ-0074). The repair is a swap of
+# threshold voltage instead. The three flavours share every pin shape, so no
+# wire changes and the extracted parasitics stay valid. Cells on setup misses
+# at SS go to SLVT. Cells on hold misses at FF go to RVT where their setup
+# slack allows.
+proc swap_flavour {inst flavour} {
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour" name]} {
+        return 0
+    }
+    if {$name eq [$master getName]} {
+        return 0
+    }
+    set new_master [[ord::get_db] findMaster $name]
+    if {$new_master eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $new_master
+    return 1
+}
+
+# Returns the database instances on the data part of a path. The path's pins
+# run from the endpoint back to the clock port, so the list ends at the
+# launching register, port or macro.
+proc path_cells {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            break
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+            if {[$pin is_driver]} {
+                break
+            }
+            continue
+        }
+        if {[$pin is_driver]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+set setup_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        break
+    }
+    set swapped 0
+    foreach path_end $ends {
+        foreach inst [path_cells $path_end] {
+            incr swapped [swap_flavour $inst SL]
+        }
+    }
+    incr setup_swaps $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco: $setup_swaps cells to SLVT for setup"
+
+set hold_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        break
+    }
+    set swapped 0
+    foreach path_end $ends {
+        foreach inst [path_cells $path_end] {
+            set output [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0]
+            if {$output ne "" && [get_property $output slack_max] > 40.0} {
+                incr swapped [swap_flavour $inst R]
+            }
+        }
+    }
+    incr hold_swaps $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco: $hold_swaps cells to RVT for hold"
+
+write_db $flow_build/10_eco.odb
+report_slack after
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $flow_build/reports/10_eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $flow_build/reports/10_eco_hold.rpt
