@@ -21,13 +21,6 @@ foreach {corner suffix} {slow SS fast FF} {
     }
 }
 
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
-unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use [get_lib_cells [lmap cell $dont_use_cells {set cell */$cell}]]
-
 # The kit has one set of extraction rules; the same parasitics serve both
 # corners, read with -corner for each (one read left the fast corner's hold
 # 6 ps off elsewhere).
@@ -56,7 +49,19 @@ proc report_slack {stage} {
     return $misses
 }
 
+# The SDC comes after the parasitics, so that the port budgets count from the
+# mean clock arrival on them. Read before, the reference register was the
+# estimates' and ended 63 ps after the routed mean.
 extract_both eco_before
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# The SDC's port loads are timed right only once the parasitics are read again.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_build/post_tmp/eco_before.spef
+}
+
 if {[report_slack before] == 0} {
     puts "eco: nothing to repair"
     write_db $flow_build/10_eco.odb

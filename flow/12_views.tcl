@@ -68,6 +68,9 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# The SDC's port loads are timed right only once the parasitics are read again.
+read_spef -corner $corner $views/${design_name}_$corner.spef
+
 # The model takes the tree's latency as its own, with no source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views/${design_name}_$corner.lib
