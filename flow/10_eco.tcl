@@ -1,5 +1,5 @@
 # Timing ECO on the routed database against extracted parasitics at both
-# corners. With nothing to repair the routed database goes on unchanged.
+# corners
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $flow_build/10_route.odb
@@ -62,11 +62,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/post_tmp/eco_before.spef
 }
 
-if {[report_slack before] == 0} {
-    puts "eco: nothing to repair"
-    write_db $flow_build/10_eco.odb
-    exit
-}
+report_slack before
 
 # The resizer could not work on the routed database: repair_timing crashed in
 # the global router's callback on its first resized cell, and with incremental
@@ -91,9 +87,9 @@ proc swap_flavour {inst flavour} {
     return 1
 }
 
-# Returns the database instances on the data part of a path. The path's pins
-# run from the endpoint back to the clock port, so the list ends at the
-# launching register, port or macro.
+# Returns the driver pins and database instances on the data part of a path.
+# The path's pins run from the endpoint back to the clock port, so the list
+# ends at the launching register, port or macro.
 proc path_cells {path_end} {
     set cells {}
     foreach pin [[$path_end path] pins] {
@@ -109,7 +105,7 @@ proc path_cells {path_end} {
             continue
         }
         if {[$pin is_driver]} {
-            lappend cells $inst
+            lappend cells [list $pin $inst]
         }
     }
     return $cells
@@ -121,11 +117,14 @@ for {set round 0} {$round < 10} {incr round} {
     if {[llength $ends] == 0} {
         break
     }
-    set swapped 0
+    # Paths are read before any swap, since a timing update frees them.
+    set cells {}
     foreach path_end $ends {
-        foreach inst [path_cells $path_end] {
-            incr swapped [swap_flavour $inst SL]
-        }
+        lappend cells {*}[path_cells $path_end]
+    }
+    set swapped 0
+    foreach cell $cells {
+        incr swapped [swap_flavour [lindex $cell 1] SL]
     }
     incr setup_swaps $swapped
     if {$swapped == 0} {
@@ -140,13 +139,15 @@ for {set round 0} {$round < 10} {incr round} {
     if {[llength $ends] == 0} {
         break
     }
-    set swapped 0
+    set cells {}
     foreach path_end $ends {
-        foreach inst [path_cells $path_end] {
-            set output [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0]
-            if {$output ne "" && [get_property $output slack_max] > 40.0} {
-                incr swapped [swap_flavour $inst R]
-            }
+        lappend cells {*}[path_cells $path_end]
+    }
+    set swapped 0
+    foreach cell $cells {
+        lassign $cell output inst
+        if {[get_property $output slack_max] > 40.0} {
+            incr swapped [swap_flavour $inst R]
         }
     }
     incr hold_swaps $swapped
@@ -158,6 +159,7 @@ puts "eco: $hold_swaps cells to RVT for hold"
 
 write_db $flow_build/10_eco.odb
 report_slack after
+report_check_types -max_slew -max_capacitance -violators > $flow_build/reports/10_eco_drv.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $flow_build/reports/10_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \

@@ -122,7 +122,9 @@ puts "cts: [llength $gates] clock gates, $clone_count clones"
 # An enable now reaches every copy of its gate, up to 45 of them.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+# Routed wires came out slower than these estimates: the scan enable reached
+# 0.37 ns at clock-gate SE pins against the limit of 0.32 (run final_4).
+repair_design -slew_margin 20
 
 # Root buffer at the clk pin, so that the outside driver sees one small load
 # and the long run up to the tree is driven from inside the block.
@@ -142,14 +144,16 @@ detailed_placement
 $root_buffer setPlacementStatus FIRM
 
 # The tree builder builds the root nets of both clocks and balances every
-# sink on them, flops and clock gates alike. The gated nets get no tree of
+# sink on them, flops and clock gates alike. The gates' clock pins form the
+# builder's macro tree, so its clustering sets their leaves: groups of 16 left
+# a leaf at 89 ps and flops up to 376 ps, groups of 12 gave 274 to 352 ps. The gated nets get no tree of
 # their own, because each gate copy drives its small group directly. Buffers
 # every 100 um along the branches took 19 ps off the latest flop against the
 # builder's own spacing.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets [list clk_root pclk] -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
-    -macro_clustering_size 16 -macro_clustering_max_diameter 30 -balance_levels \
+    -macro_clustering_size 12 -macro_clustering_max_diameter 30 -balance_levels \
     -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -42,12 +42,21 @@ global_route -congestion_report_file $flow_build/reports/9_congestion.rpt -verbo
 
 # repair on routed parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/9_congestion_design.rpt
 
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which moves with the routed estimates (by 63 ps in grt_6), so the SDC is
+# read again on them.
+read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # A setup margin of 20 ps: the first route lost up to 50 ps against the
 # estimates of this stage (run final_4). Hold keeps 10 ps, since 20 ps ran out
 # of buffers at the clock tree stage.
