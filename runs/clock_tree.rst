@@ -161,3 +161,70 @@ That meets both limits by under 1 ps and 16 ps, on placement estimates. The late
 The SRAM window is not met. These figures rest on placement estimates. Routed and extracted,
 ``cts_4`` had its flops at 271.6 to 372.1 ps (spread 100.5 ps), which the record of the first
 routed block gives in full, and ``cts_5`` has not been routed.
+
+Clock gates on the macro tree (RTL of 11,898 flops)
+---------------------------------------------------
+
+The netlist with the copied ``w_out`` select flops, placed in run ``place_9``, gave a wider tree
+with the same stage (``cts_6``)::
+
+    cts: flops of clk at the slow corner, 274.3 to 376.3 ps, mean 325.9
+
+Every flop later than 355 ps hangs on a clock gate (704 flops, most in the completion slots, the
+egress table and the header store), and the latest path spends 89 ps in one leaf buffer that
+drives 16 gate clock pins (33 fF)::
+
+    16   32.9   89.2 1183.0 ^ clkbuf_leaf_48_clk_root/Y (BUFx24_ASAP7_75t_L)
+    16   10.6   43.1 1226.1 ^ u_pwb.u_header_gate.u_icg_clone_10/GCLK (ICGx4_ASAP7_75t_L)
+
+The tree builder reports the gates' clock pins as a tree of their own ("Clock net clk_root for
+macros has 1199 sinks") and clusters them with the macro settings, so the register clustering
+does not reach them. Three trials each of both settings on the stitched database, tree only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clustering
+     - Flops at SS (ps)
+     - Spread (ps)
+   * - ``cts_6``
+     - registers 30 in 30 um, gates 16 in 30 um
+     - 274.3 to 376.3
+     - 102.0
+   * - t1, t2, t3
+     - registers 16/20, 20/30, 12/20 um, gates unchanged
+     - 262.2 to 376.4, 279.2 to 376.3, 279.2 to 376.3
+     - 97 to 114
+   * - m1
+     - gates 8 in 20 um
+     - 289.6 to 363.3
+     - 73.7
+   * - m2
+     - gates 12 in 30 um
+     - 274.3 to 352.2
+     - 77.9
+   * - m3
+     - gates 6 in 15 um
+     - 282.9 to 354.0
+     - 71.1
+
+The stage now clusters the gates in groups of 12 (m2), which gave the lowest latest flop.
+With the SRAM pins hung back and after repair (``cts_6b``)::
+
+    flops of clk: 274.3 to 354.4 ps, mean 324.5, spread 80.1
+    cts: slow setup WNS 20.3 TNS 0.0, hold WNS 12.6 TNS 0.0
+    cts: fast setup WNS 180.5 TNS 0.0, hold WNS 9.7 TNS 0.0
+    cts: 72505 cells, 10434 um2, SLVT 9.6%, 10010 hold buffers 7.0% of cell area
+
+The SRAM clock pins land between 17 ps behind and 47 ps ahead of the flop mean, against the
+planned 30 to 60 ps ahead, and only four of the 34 pins are inside that window.
+
+A hold margin of 20 ps in the same stage (to cover the 17 ps that ``final_4`` lost after
+routing) ran the repair out of buffers::
+
+    final |       7 |   13835 |            0 |    +5.0% | -45.197 | -18716.336 | u_pwb.u_egress.g_entry[1].value[36]$_DFF_P_/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+so hold keeps 10 ps before routing, and the port budgets now follow the routed mean instead
+(the SDC is read again at global route and after extraction).

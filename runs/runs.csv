@@ -23,3 +23,9 @@ cts_5,"uncommitted, cts_4 with the SRAM buffers beside the leaf drivers",clock t
 grt_5,"uncommitted, cts_5",global route and repair,-14.3,-29.6,9.5,0,not routed,21144,"12474 hold buffers (8.6% of cell area), SLVT 8.9%; setup 13 ps worse than grt_4 on the same netlist"
 route_4,"uncommitted, grt_4",detailed route,-50.9,-1968.3,-7.4,0,0,21035,"91 min, 34.7 GB; 8 passes from 31541 markers to 0; setup and hold from OpenRCX at SS and FF"
 final_4,"uncommitted, route_4",fill GDS and views,-50.9,-1968.3,-7.4,0,0,21035,"clk flops 271.6 to 372.1 ps at SS extracted (spread 100.5 ps); hold buffers 7.63% of cell area, SLVT 9.0%, utilization 54.9%"
+place_9,"d1797b3, RTL of 11898 flops (copied w_out select flops)",detailed placement,32.2,0,12.3,not routed,not routed,19872,"placement repair with 30 ps setup margin; 67796 cells, SLVT 10.2%, utilization 51.3%; die 164.322 x 246.24 um, core 160.00 x 241.92 um; check_floorplan PASS"
+cts_6,"uncommitted, place_9, hold margin 20 ps",clock tree and repair,,,-45.2,not routed,not routed,,"flops 274.3 to 376.3 ps before repair; hold repair stopped at 13835 buffers (RSZ-0060)"
+cts_6a,"uncommitted, place_9, hold margin 10 ps",clock tree and repair,20.5,0,9.9,not routed,not routed,20895,"flops 274.3 to 379.8 ps (spread 105.6 ps); 11167 hold buffers (7.8% of cell area), SLVT 9.5%"
+grt_6,"uncommitted, cts_6a",global route and repair,-41.5,-1627.2,9.8,0,not routed,21212,"w_out_ready to the w_out gate enables; port budgets counted from a register 63 ps after the routed mean (SDC read on placement estimates)"
+cts_6b,"45f6b04, place_9, gates clustered in 12",clock tree and repair,20.3,0,9.7,not routed,not routed,20825,"flops 274.3 to 354.4 ps (spread 80.1 ps); SRAM pins 17 ps behind to 47 ps ahead; 10010 hold buffers (7.0%), SLVT 9.6%"
+grt_6b,"45f6b04, cts_6b",global route and repair,12.4,0,5.0,0,not routed,21223,"SDC read again on global-route estimates; 1987 more hold buffers; 75881 cells, 55% utilization; no slew or capacitance violation"
