@@ -39,10 +39,13 @@ scan_test:
 
 # insertion delay, skew, hold-buffer and SLVT shares, utilization, clock summary
 measure:
-	CLOCK_DB=$(FLOW_BUILD)/results/6_final.odb CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_summary.txt \
-	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+	status=0; \
+	CLOCK_DB=$(FLOW_BUILD)/results/6_final.odb CLOCK_SPEF=$(FLOW_BUILD)/views/waterbuck_dpc_slow.spef \
+	    CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_summary.txt \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	SHARES_DB=$(FLOW_BUILD)/results/6_final.odb SHARES_START_DB=$(FLOW_BUILD)/5_scan.odb \
-	    openroad -no_init -no_splash -exit scripts/cell_shares.tcl
+	    openroad -no_init -no_splash -exit scripts/cell_shares.tcl || status=1; \
+	exit $$status
 
 # constraints and taps on the placed database
 early: $(FLOW_BUILD)/6_place.odb

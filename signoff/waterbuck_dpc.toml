@@ -129,3 +129,16 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/waterbuck_dpc.lef"
+built = "build/flow/views/waterbuck_dpc.lef"
+
+[[rebuilt]]
+committed = "views/waterbuck_dpc_slow.lib"
+built = "build/flow/views/waterbuck_dpc_slow.lib"
+
+[[rebuilt]]
+committed = "views/waterbuck_dpc_fast.lib"
+built = "build/flow/views/waterbuck_dpc_fast.lib"
