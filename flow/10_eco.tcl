@@ -21,16 +21,13 @@ foreach {corner suffix} {slow SS fast FF} {
     }
 }
 
-# The kit has one set of extraction rules; the same parasitics serve both
+# The kit has one set of extraction rules, so the same parasitics serve both
 # corners, read with -corner for each (one read left the fast corner's hold
 # 6 ps off elsewhere).
-proc extract_both {name} {
-    global platform_dir flow_build
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_build/post_tmp/$name.spef
+proc read_parasitics {} {
+    global flow_build
     foreach corner {slow fast} {
-        read_spef -corner $corner $flow_build/post_tmp/$name.spef
+        read_spef -corner $corner $flow_build/post_tmp/10_route.spef
     }
 }
 
@@ -52,15 +49,13 @@ proc report_slack {stage} {
 # The SDC comes after the parasitics, so that the port budgets count from the
 # mean clock arrival on them. Read before, the reference register was the
 # estimates' and ended 63 ps after the routed mean.
-extract_both eco_before
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # The SDC's port loads are timed right only once the parasitics are read again.
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_build/post_tmp/eco_before.spef
-}
+read_parasitics
 
 report_slack before
 
@@ -112,7 +107,11 @@ proc path_cells {path_end} {
 }
 
 set setup_swaps 0
+# Timing is updated from the parasitics again in every round: the incremental
+# update after many swaps read -417 ps at SS for a database that reads +1.0 ps
+# in a fresh session.
 for {set round 0} {$round < 10} {incr round} {
+    read_parasitics
     set ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
         break
@@ -135,6 +134,7 @@ puts "eco: $setup_swaps cells to SLVT for setup"
 
 set hold_swaps 0
 for {set round 0} {$round < 10} {incr round} {
+    read_parasitics
     set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
         break
@@ -158,6 +158,7 @@ for {set round 0} {$round < 10} {incr round} {
 puts "eco: $hold_swaps cells to RVT for hold"
 
 write_db $flow_build/10_eco.odb
+read_parasitics
 report_slack after
 report_check_types -max_slew -max_capacitance -violators > $flow_build/reports/10_eco_drv.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \

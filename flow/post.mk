@@ -23,7 +23,8 @@ $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/9_grt.odb flow/10_drt.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_route.log flow/10_drt.tcl
 
 # timing ECO on extracted parasitics
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_route.odb flow/10_eco.tcl $(POST_SDC)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_route.odb flow/10_extract.tcl flow/10_eco.tcl $(POST_SDC)
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_extract.log flow/10_extract.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_eco.log flow/10_eco.tcl
 
 # fill, final database, netlist and GDS; sign-off reads the synthesized
