@@ -29,3 +29,7 @@ cts_6a,"uncommitted, place_9, hold margin 10 ps",clock tree and repair,20.5,0,9.
 grt_6,"uncommitted, cts_6a",global route and repair,-41.5,-1627.2,9.8,0,not routed,21212,"w_out_ready to the w_out gate enables; port budgets counted from a register 63 ps after the routed mean (SDC read on placement estimates)"
 cts_6b,"45f6b04, place_9, gates clustered in 12",clock tree and repair,20.3,0,9.7,not routed,not routed,20825,"flops 274.3 to 354.4 ps (spread 80.1 ps); SRAM pins 17 ps behind to 47 ps ahead; 10010 hold buffers (7.0%), SLVT 9.6%"
 grt_6b,"45f6b04, cts_6b",global route and repair,12.4,0,5.0,0,not routed,21223,"SDC read again on global-route estimates; 1987 more hold buffers; 75881 cells, 55% utilization; no slew or capacitance violation"
+route_6,"uncommitted, grt_6",detailed route,-41.8,-203.1,-10.7,0,0,21212,"75 min, 34.1 GB; extracted, SDC read after the parasitics"
+final_6,"uncommitted, route_6 with the ECO",ECO fill GDS and views,-3.8,-18.2,-6.0,0,0,21212,"115 swaps to SLVT, 12 to RVT; sign-off slack: setup -3.8 ps (w_out_ready to a w_out gate enable), hold -6.0 ps (e_cpl_data into a completion slot); 139 slew violations; one port register 47.4 ps from the mean"
+route_6b,"45f6b04, grt_6b",detailed route,-28.0,-288.9,-5.9,0,0,21223,"79 min, 34.6 GB; ten passes from 31174 markers to 0; extracted, SDC read after the parasitics"
+final_6b,"e9b2e3f, route_6b with the ECO",ECO fill GDS and views,1.0,0,-5.9,0,0,21223,"158 swaps to SLVT; clk flops 266.6 to 375.0 ps extracted (spread 108.4 ps); hold buffers 8.20%, SLVT 9.5%, utilization 54.8%; scan shift 32 of 32"
