@@ -13,7 +13,7 @@ The picture is the routed database of run `final_6b` (`make picture PICTURE_DB=b
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
 **Status: not signed off.** The design has gone from RTL to GDS and through the full sign-off
-in both modes (run `full`, flow scripts of commit 45f6b04, RTL of commit d1797b3). The verdict is SIGNOFF FAIL with 24 checks passed and five failed (`gatesim`, `rtl`, `slack`, `clocks`, `electrical`).
+in both modes (run `full`: RTL of commit d1797b3, stages up to detailed routing with the scripts of commit 45f6b04, ECO and fill with those of commit e9b2e3f). The verdict is SIGNOFF FAIL with 24 checks passed and five failed (`gatesim`, `rtl`, `slack`, `clocks`, `electrical`).
 Every miss is listed in `signoff/pending` with its figure. The RTL is frozen (below).
 
 ## Targets and results
