@@ -78,7 +78,11 @@ module dpc_apb_slave (
     end
 
     // Handshake
-    wire answer = (state == WAIT) & (ack | !pclk_core_rst_n);
+    // The core leaves reset several pclk cycles before pclk_core_rst_n rises. A request raised
+    // in that window would be taken by the core while we answered it with pslverr, so an access
+    // that begins with pclk_core_rst_n low raises no request and is answered at once.
+    wire refused = (state == WAIT) & !req;
+    wire answer  = (state == WAIT) & (ack | !pclk_core_rst_n | !req);
 
     // The reset state is DRAIN, so that after an APB reset alone we wait for an acknowledge
     // left over from a cut access to fall before raising a new request.
@@ -93,7 +97,7 @@ module dpc_apb_slave (
                 IDLE: begin
                     if (bus_select & bus_enable) begin
                         state <= WAIT;
-                        req   <= 1'b1;
+                        req   <= pclk_core_rst_n;
                     end
                 end
                 WAIT: begin
@@ -101,7 +105,7 @@ module dpc_apb_slave (
                         state       <= RESPOND;
                         req         <= 1'b0;
                         apb_pready  <= 1'b1;
-                        apb_pslverr <= ack_error | !pclk_core_rst_n;
+                        apb_pslverr <= ack_error | !pclk_core_rst_n | refused;
                     end
                 end
                 RESPOND: begin
@@ -127,7 +131,7 @@ module dpc_apb_slave (
     );
 
     always @(posedge respond_clk) begin
-        if (!pclk_rst_n | !pclk_core_rst_n) begin
+        if (!pclk_rst_n | !pclk_core_rst_n | refused) begin
             apb_prdata <= 32'd0;
         end else begin
             apb_prdata <= ack_rdata;

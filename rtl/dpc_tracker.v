@@ -722,12 +722,13 @@ module dpc_tracker #(
 
     // The head request goes once it has its entry, or in the cycle it takes one. A request
     // whose port was contained while it waited for its turn is not sent, and the host walk
-    // answers its entry instead.
+    // answers its entry instead. That holds for a request already offered to a stalled output
+    // register too: nothing was loaded, so we withdraw the offer rather than hold it.
     wire host_head_new       = host_cand_valid && host_picked[host_head_now];
     wire host_head_contained = host_slot_contained[host_head_now];
     wire host_head_ready     = host_ready[host_head_now] || host_head_new;
-    wire offer_host          = pick_host && (host_hold || (host_head_ready && !host_head_contained));
-    wire host_skip_pop       = pick_host && !host_hold &&
+    wire offer_host          = pick_host && host_head_ready && !host_head_contained;
+    wire host_skip_pop       = pick_host &&
                                (host_skip[host_head_now] || (host_ready[host_head_now] && host_head_contained));
 
     // rebuilt headers

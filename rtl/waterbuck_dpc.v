@@ -91,6 +91,11 @@ module waterbuck_dpc #(
     wire pclk_rst_n;
     wire pclk_core_rst_n;
 
+    // Ready flops of the input streams
+    wire chk_in_ready;
+    wire trk_cpl_ready;
+    wire trk_hreq_ready;
+
     // Check pipeline to buffer
     wire         chk_beat_valid;
     wire         chk_beat_sop;
@@ -197,6 +202,13 @@ module waterbuck_dpc #(
         .q    (pclk_core_rst_n)
     );
 
+    // The ready flops of the input streams take their reset one edge after core_rst_n falls, so
+    // we gate the pins with core_rst_n. No beat is then taken in the cycle in which the core
+    // enters reset.
+    assign w_in_ready   = chk_in_ready & core_rst_n;
+    assign e_cpl_ready  = trk_cpl_ready & core_rst_n;
+    assign e_hreq_ready = trk_hreq_ready & core_rst_n;
+
     // Scan chains are stitched after synthesis
     assign scan_out = 16'd0;
 
@@ -219,7 +231,7 @@ module waterbuck_dpc #(
         .rst_n              (core_rst_n),
         .scan_en            (scan_en),
         .w_in_valid         (w_in_valid),
-        .w_in_ready         (w_in_ready),
+        .w_in_ready         (chk_in_ready),
         .w_in_sop           (w_in_sop),
         .w_in_eop           (w_in_eop),
         .w_in_port          (w_in_port),
@@ -351,7 +363,7 @@ module waterbuck_dpc #(
         .trk_host_use         (trk_host_use),
         .cfg_host_timeout     (cfg_host_timeout),
         .e_cpl_valid          (e_cpl_valid),
-        .e_cpl_ready          (e_cpl_ready),
+        .e_cpl_ready          (trk_cpl_ready),
         .e_cpl_sop            (e_cpl_sop),
         .e_cpl_eop            (e_cpl_eop),
         .e_cpl_port           (e_cpl_port),
@@ -359,7 +371,7 @@ module waterbuck_dpc #(
         .e_cpl_data           (e_cpl_data),
         .e_cpl_flushed        (e_cpl_flushed),
         .e_hreq_valid         (e_hreq_valid),
-        .e_hreq_ready         (e_hreq_ready),
+        .e_hreq_ready         (trk_hreq_ready),
         .e_hreq_port          (e_hreq_port),
         .e_hreq_hdr           (e_hreq_hdr),
         .e_hreq_data          (e_hreq_data),

@@ -879,6 +879,30 @@
     drain();
     group_ok("order");
 
+    // a request waiting behind a stalled w_out when its port is contained is never sent, also
+    // when the release takes effect before w_out moves again
+    for (int variant = 0; variant < 2; variant++) begin
+      wout_ready_mode = READY_OFF;
+      send_hpw(make_hpw(1, 4));
+      send_host_request(make_host_request(2, HOST_CFGWR));
+      wait_cycles(40);
+      reg_write(port_reg(2, R_DPC_CTRL), 32'h0000_0008);
+      wait_contain(2, 1'b1);
+      wait_cycles(20);
+      if (variant == 1) begin
+        reg_write(port_reg(2, R_DPC_STATUS), 32'h0000_0001);
+        wait_contain(2, 1'b0);
+      end
+      wout_ready_mode = READY_ON;
+      drain();
+      if (model.hosts_open() != 0) bench_fail("the request held at w_out was not answered");
+      if (variant == 0) begin
+        reg_write(port_reg(2, R_DPC_STATUS), 32'h0000_0001);
+        wait_contain(2, 1'b0);
+      end
+    end
+    group_ok("held at w_out");
+
     // a completion below the mark waits under backpressure as the next TLP triggers
     reg_write(port_reg(1, R_DPC_CTRL), 32'h0000_0002);
     device_mode[1] = DEVICE_HOLD;
@@ -1182,6 +1206,20 @@
     host_hold_written(32'h0000_0002);
     group_ok("late answers");
 
+    // reads, completions and host requests flowing, and every input beat held across the reset
+    for (int i = 0; i < 48; i++) begin
+      if (i % 2 == 0) win_q.push_back(make_mrd(2'(i % 4), 32, 1'b0));
+      else win_q.push_back(make_mwr(2'(i % 4), 64, 1'b1));
+    end
+    core_reset_held_beats(16);
+    reg_write(R_HOST_TIMEOUT, 32'h0000_0000);
+    raise_flushed_when_drained();
+    wait_credit_grant();
+    wait_host_ready();
+    drain();
+    check_all_registers("after held beats");
+    group_ok("held beats");
+
     reg_write(port_reg(0, R_ERR_MASK), 32'h0000_0010);
     reg_write(R_HOST_TIMEOUT, 32'h0000_1234);
 
@@ -1299,6 +1337,76 @@
     drain();
     check_all_registers("after cut triggers");
     group_ok("no repeat");
+  endtask
+
+  task automatic offer_held_beats(logic win_sop, logic win_eop, logic ecpl_sop, logic ecpl_eop);
+    n_w_in_valid = 1'b1;
+    n_w_in_sop = win_sop;
+    n_w_in_eop = win_eop;
+    n_e_cpl_valid = 1'b1;
+    n_e_cpl_sop = ecpl_sop;
+    n_e_cpl_eop = ecpl_eop;
+    n_e_hreq_valid = 1'b1;
+  endtask
+
+  // rst_n falls while w_in, e_cpl and e_hreq each offer a beat and are ready for it, and the beats
+  // stay on the pins until the core is out of reset. Counting the first clk edge that samples
+  // rst_n low as edge 0, the core is in reset from edge 2 to the second edge that samples rst_n
+  // high, and no beat may be taken at any of those edges.
+  task automatic core_reset_held_beats(int low_cycles);
+    logic win_sop;
+    logic win_eop;
+    logic ecpl_sop;
+    logic ecpl_eop;
+    int waited = 0;
+    int last_edge = low_cycles + 1;
+    int early_taken = 0;
+
+    // a cycle with a beat and ready on every input stream
+    while (waited < 4000) begin
+      @(posedge clk);
+      #0.1;
+      if (hreq_q.size() < 2) send_host_request(make_host_request(2'(waited % 4), HOST_CFGRD));
+      if (n_w_in_valid && n_e_cpl_valid && n_e_hreq_valid && w_in_ready && e_cpl_ready && e_hreq_ready) break;
+      waited++;
+    end
+    if (waited >= 4000) bench_fail("held beats: no cycle with a beat and ready on every input stream");
+    win_sop = n_w_in_sop;
+    win_eop = n_w_in_eop;
+    ecpl_sop = n_e_cpl_sop;
+    ecpl_eop = n_e_cpl_eop;
+
+    // the agents drop their TLPs, but the pins keep the beats
+    core_reset_begin();
+    offer_held_beats(win_sop, win_eop, ecpl_sop, ecpl_eop);
+    drive_inputs();
+
+    // sample each edge's handshakes just before it, then hold the beats again for the next one
+    for (int edge_index = 0; edge_index <= last_edge; edge_index++) begin
+      string taken = "";
+      #0.2;
+      if (w_in_valid && w_in_ready) taken = {taken, " w_in"};
+      if (e_cpl_valid && e_cpl_ready) taken = {taken, " e_cpl"};
+      if (e_hreq_valid && e_hreq_ready) taken = {taken, " e_hreq"};
+      check_count++;
+      if (edge_index < 2 && taken != "") early_taken++;
+      if (edge_index >= 2 && taken != "")
+        bench_fail($sformatf("held beats:%s taken at edge %0d after rst_n fell, with the core in reset", taken,
+                             edge_index));
+      @(posedge clk);
+      #0.1;
+      if (edge_index < last_edge) offer_held_beats(win_sop, win_eop, ecpl_sop, ecpl_eop);
+      @(negedge clk);
+      if (edge_index == low_cycles - 1) begin
+        rst_n = 1'b1;
+        t_rst_rise = cycle;
+        quiet_until = cycle + 1;
+        model.t_reset_exit = cycle;
+        arm_host_hold(t_rst_rise + 1);
+      end
+    end
+    core_reset_active = 1'b0;
+    $display("NOTE held beats: a beat taken at %0d of edges 0 and 1, edges 2 to %0d checked", early_taken, last_edge);
   endtask
 
   // rst_n rises with traffic already offered and an APB access starting; with cut set, an
