@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 through it and recomputing its budgets. Only faults that could be shown with a failing case were
 kept. The first round gave R1 to R19 and a second round S1 to S6, and D1 to D8 were found while the
 plan's sizes were derived and the specification pages were checked against each other. D9 came
-from the gate-level simulation at sign-off. The plan and the interface specification were fixed
-as the table says.
+from the gate-level simulation at sign-off, and D10 from a simulation of the core reset edges.
+The plan and the interface specification were fixed as the table says.
 
 The bench runs are named by their ``+test`` argument. ``make model`` runs the two Murphi models.
 The later runs are the track-count script, the power-grid run, the clock-tree insertion and skew
@@ -255,3 +255,14 @@ script (``make measure``), the synthesis cell count and the floorplan check in C
        with it after the second edge. The first stage is never used as data, to keep its
        metastability out of the outputs.
      - apb_reset, gate-level simulation in sign-off
+   * - D10
+     - ``rst_n`` falls while ``w_in_valid`` is high. Counting the first ``clk`` edge that samples
+       it low as edge 0, the core flops take their reset at edge 2, but ``w_in_ready``,
+       ``e_cpl_ready`` and ``e_hreq_ready`` are flops that fall only at that edge. The beat is
+       taken at edge 2 by logic that is already in reset, and the same holds for ``e_cpl`` and
+       ``e_hreq``.
+     - minor
+     - The three ``ready`` pins are gated with the synchronized ``rst_n``, as the APB pair is
+       with the synchronized ``presetn``, so they fall just after edge 1. The ``valid`` and
+       credit outputs still fall at edge 2, since they take nothing in.
+     - core_reset (held beats)

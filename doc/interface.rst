@@ -200,9 +200,10 @@ Port groups
 
 ``e_hreq`` and ``e_scpl`` carry one-beat transfers with no ``sop`` or ``eop``. Every output is
 driven by a flop, except ``apb_pready`` and ``apb_pslverr``, which are flops gated with the
-synchronized ``presetn`` (see Resets). Every input is captured in a flop before any logic,
-except the ``ready`` inputs of the output streams (``w_out_ready``, ``e_req_ready``, ``e_scpl_ready``), which must
-hold or advance their output register in the cycle they are seen.
+synchronized ``presetn``, and ``w_in_ready``, ``e_cpl_ready`` and ``e_hreq_ready``, which are flops
+gated with the synchronized ``rst_n`` (see Resets). Every input is captured in a flop before any
+logic, except the ``ready`` inputs of the output streams (``w_out_ready``, ``e_req_ready``,
+``e_scpl_ready``), which must hold or advance their output register in the cycle they are seen.
 
 Inbound TLPs on ``w_in``
 ------------------------
@@ -550,7 +551,8 @@ Registers
 The APB4 slave has 32-bit registers at word addresses. Port *p* has its registers at
 0x040 × *p*, and the global registers start at 0x200. An access to an unmapped or unaligned address, or any
 access while the core is in reset, completes with ``apb_pslverr`` high, reads 0 and writes
-nothing. Writes honour ``apb_pstrb`` per byte, and writes to read-only bits are ignored without
+nothing (an access still waiting as the core reset ends is the exception given under Where
+requests meet). Writes honour ``apb_pstrb`` per byte, and writes to read-only bits are ignored without
 an error. Writing 1 to TRIGGER_STATUS of a port that is not contained does nothing. Accesses take several ``pclk`` cycles, because
 every register lives in the ``clk`` domain and ``apb_pready`` waits for the crossing (about seven
 ``pclk`` cycles, and a few ``clk`` cycles more for ``LOG_DATA``).
@@ -713,7 +715,9 @@ RAS outputs
 ~~~~~~~~~~~
 
 ``ras_err_cor``, ``ras_err_nonfatal`` and ``ras_err_fatal`` pulse high for one ``clk`` cycle for
-each unmasked error of that severity (one pulse per TLP and severity). The pulse for an error
+each unmasked error of that severity (one pulse per TLP and severity). Pulses of errors found in
+consecutive cycles are adjacent, so an output can stay high for several cycles, and the RAS
+controller counts the cycles in which it is high, not its rising edges. The pulse for an error
 found by the check comes five cycles after the cycle in which the TLP's last beat was accepted
 (for a TLP closed by a first beat, that beat). The pulse for error bit 3 follows the lookup at the
 gate instead. ``ras_contained[p]`` equals ``w_contain[p]``. ``ras_irq`` is high while any port has
@@ -733,7 +737,8 @@ Resets
        (read table and host table), which toggle. Buffered TLPs, outstanding reads and outstanding
        host requests are lost, every port is released and the logs are emptied. While the core is
        in reset every ``ready`` and ``valid`` output is low, ``w_in_np_credit`` and the ``ras``
-       outputs are low, and every APB access, pending or new, completes with ``apb_pslverr``.
+       outputs are low, and every APB access, pending or new, completes with ``apb_pslverr``
+       (see Where requests meet for an access still waiting as the reset ends).
        After ``rst_n`` rises, ``e_hreq_ready`` stays low for one host timeout (see Host requests
        and the host table).
    * - ``presetn`` alone
@@ -744,6 +749,17 @@ Resets
        at all, provided the APB master is reset with it.
    * - both
      - As ``rst_n``, and the APB side as ``presetn``.
+
+Counting the first rising edge of ``clk`` at which ``rst_n`` is low as edge 0, the synchronized
+reset falls just after edge 1 and the core enters reset at edge 2. ``w_in_ready``, ``e_cpl_ready``
+and ``e_hreq_ready`` fall with the synchronized reset, in the cycle before edge 2. A beat offered
+at edge 0 or 1 is still accepted and then lost with the rest of the buffered traffic, and none is
+accepted from edge 2 until the core leaves reset. The ``valid`` and credit outputs and
+``w_contain`` fall at edge 2. Counting the first rising edge at which ``rst_n`` is high as edge 0,
+``w_in_ready`` and ``e_cpl_ready`` rise at edge 2, so the first beat can transfer at edge 3. With ``e_cpl_flushed``
+already high, the ``TRACKER_ENTRIES`` credit pulses of the grant follow one a cycle from edge 3,
+and otherwise from the second edge after the first one at which ``e_cpl_flushed`` is high.
+These edges hold for a reset pin that meets the synchronizer's setup time.
 
 After a core reset the core side of the APB crossing takes a request only once it has seen the
 request low, so no access is performed twice. An access that starts in the first ``pclk`` cycle
@@ -758,9 +774,9 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Free and allocation of read-table entries in one cycle
+   * - Free and allocation of read-table entries, or of host entries, in one cycle
      - Both happen. The freed index is not handed out in that cycle. Tags of outstanding reads
-       are always distinct.
+       are always distinct, and so are the host tags of outstanding host requests.
    * - Containment walk and a completion lookup on one bank
      - The lookup goes first and the walk waits. A completion of a contained port is dropped
        wherever the walk stands.
@@ -786,8 +802,9 @@ Where requests meet
    * - Software trigger and a triggering TLP
      - The mark ends at the older of the two numbers. ``TRIGGER_REASON`` gives the first, and
        the TLP's when both come in one cycle.
-   * - Release request and software trigger of one port in one cycle
-     - The release is taken and the trigger is ignored.
+   * - Software trigger of a contained port, also while its release waits
+     - The trigger is ignored and a waiting release goes ahead, so the port ends released. To
+       contain the port again, software writes ``SW_TRIGGER`` once ``TRIGGER_STATUS`` reads 0.
    * - A TLP numbered in the cycle of a software trigger
      - It counts as behind the trigger: its number is the mark, so it is dropped.
    * - A TLP of the port numbered while a release waits
@@ -800,7 +817,8 @@ Where requests meet
      - The release waits until the buffer holds none of them. Each is released or dropped by the
        mark as if no release had been asked.
    * - A second trigger while contained
-     - The mark moves only to an older number. The error is logged as usual.
+     - The mark moves only to an older number. The error is logged as usual. A waiting release
+       is not cancelled by it.
    * - A completion and an abort for one host entry
      - A lookup in the same cycle goes first. Whichever frees the entry first ends the request,
        and completions forwarded before an abort stay forwarded. A completion that misses because
@@ -814,4 +832,28 @@ Where requests meet
    * - Log clear and a new record in one cycle
      - The log is emptied and the record becomes record 0.
    * - Two non-fatal errors in one cycle (a check result and an unexpected completion)
-     - Two separate ``ras_err_nonfatal`` pulses, the second one or more cycles later.
+     - Two ``ras_err_nonfatal`` pulses, the second in a later cycle, which can be the next one,
+       so the output is then high for two cycles in a row.
+   * - A completion for a host entry that its last completion already freed and a new request
+       took again
+     - It matches the new request when that request is for the same port, because the entry's
+       own generation toggles only on an abort. A device must not send completions beyond the
+       Byte Count of its request.
+   * - Several completer aborts waiting (timeouts, host walks and requests to a contained port)
+     - The order on ``e_scpl`` is free. Each abort carries its request's Requester ID and tag,
+       and a receiver must match it by them.
+   * - An APB access and a hardware change of the register it addresses
+     - A read returns the value in the ``clk`` cycle in which the core takes the request, and a
+       write's condition (for example that the port is contained, for ``TRIGGER_STATUS``) is
+       judged in that cycle. That cycle lies between the start of the access and ``apb_pready``,
+       and within that span the order with port traffic is free.
+   * - A write to ``ERR_MASK``, ``ERR_SEVERITY``, ``DPC_CTRL.TRIGGER_EN`` or ``CTRL`` while TLPs
+       are in the check pipeline
+     - TLPs whose last beat was accepted before the access began are judged by the old value, and
+       TLPs whose first beat was accepted after ``apb_pready`` by the new one. For the TLPs
+       between, the order is free. The mask of bit 3 applies at the host lookup instead.
+   * - An APB access still waiting when ``rst_n`` rises
+     - The access can be performed by the core and still complete with ``apb_pslverr`` (in RTL
+       simulation when ``rst_n`` rises 5 to 9 ns after ``apb_penable``). A write then takes
+       effect, and a read returns 0. An access that completes earlier in the reset is not
+       performed, and one that starts after ``rst_n`` rises completes normally.
