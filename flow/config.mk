@@ -22,8 +22,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Mapping
 # The stock adder map (FAx1, HAxp5) and abc inside synth give slow adders at
 # this clock, so both are left out and the final abc pass maps for delay.
+# -nordff keeps memory_dff from folding u_pwb.u_desc.waiting_read into the read
+# port, which would leave an unnamed copy of that register beside the kept one.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc -nofsm
+export SYNTH_ARGS     = -noabc -nofsm -nordff
 export SYNTH_HIERARCHICAL = 0
 
 # registers are not merged (flow/synth_keep.tcl)
