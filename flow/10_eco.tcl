@@ -232,6 +232,7 @@ puts "eco: [dict size $slow_nets] nets over [format %.0f $slew_target] ps, $slew
 # The global router follows every edit from here on, with the layers and
 # capacities of the global-route stage.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_routing_alpha -clock_nets $clock_routing_alpha
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15

@@ -38,6 +38,12 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Clock nets get a Steiner tree close to shortest paths from the driver. With
+# the default trade-off one net above the leaves was routed as a chain 260 um
+# long through 14 loads spread over 90 x 65 um, and its far end saw 0.37 ns of
+# slew (closing run, clknet_3_0_0_clk_root).
+set_routing_alpha -clock_nets $clock_routing_alpha
+
 global_route -congestion_report_file $flow_build/reports/9_congestion.rpt -verbose
 
 # repair on routed parasitics
@@ -89,3 +95,14 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
     > $flow_build/reports/9_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_build/reports/9_grt_drv.rpt
 report_design_area
+
+# clock arrivals on global-route parasitics
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set arrivals [lsort -real $arrivals]
+puts [format "grt: clk flops at the slow corner, %.1f to %.1f ps, mean %.1f" [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]

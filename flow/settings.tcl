@@ -85,5 +85,6 @@ set async_inputs {rst_n presetn}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set clock_routing_alpha 0.8
 set place_density 0.60
 set timing_corner SS

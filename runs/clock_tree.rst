@@ -336,3 +336,48 @@ leaves, ``clknet_3_0_0_clk_root``: 12 leaf buffers and two SRAM clock buffers ov
 which belongs to the builder's tree of gate clock pins. The next tree needs a limit on the span
 of those upper levels (or a buffer per quadrant of such a net), judged on a routed run, since
 the placement estimates showed nothing at this net.
+
+Routing the clock nets
+----------------------
+
+The tree stage and the clock report on ``9_grt.odb`` both used placement estimates, so the runs
+above judged every tree before any clock wire was routed. A probe that routes the closing run's
+``8_cts.odb`` globally and times the clock on global-route parasitics (SS only, no repair)
+reproduces the routed late end: ``clknet_3_0_0_clk_root`` reaches 0.41 ns of slew at
+``clkbuf_leaf_103_clk_root/A`` and the ``w_out`` register comes at 435.1 ps, against 404.7 ps
+extracted. The net's extracted SPEF shows why: 4,748 ohm between the driver and its far load, which
+is about 260 um of M4 and M5, while the load lies 73 um away. The global router built the net as a
+minimum-length Steiner tree that visits its 14 loads one after the other.
+
+The router's Prim-Dijkstra trade-off for clock nets (``set_routing_alpha -clock_nets``) moves the
+tree towards shortest paths from the driver. With 0.8 and 1.0 every net of the tree stays short,
+and the same probe gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe on the closing run's ``8_cts.odb``
+     - clk flops at SS (ps)
+     - Spread (ps)
+     - Worst slew at a clock pin (ps)
+   * - default trade-off
+     - 276.4 to 435.1, mean 315.3
+     - 158.7
+     - 411.8 (``clkbuf_leaf_103_clk_root/A``)
+   * - ``-clock_nets 0.8``
+     - 273.5 to 334.7, mean 303.5
+     - 61.2
+     - 136.5 (``clkbuf_leaf_51_clk_root/A``)
+   * - ``-clock_nets 1.0``
+     - 271.3 to 337.0, mean 301.7
+     - 65.7
+     - 141.8 (``clkbuf_leaf_93_clk_root/A``)
+
+The global-route stage and the ECO's incremental routes now use 0.8 (``clock_routing_alpha`` in
+``flow/settings.tcl``), and the stage prints the flop arrivals on its own parasitics. Run
+``pilot_a`` took the closing run's stitched database through the tree stage (unchanged, which
+confirms that the flow repeats) and the new global-route stage with its repair: setup +14.4 ps at
+SS and hold +9.4 ps at FF, against -26.9 ps and -2.5 ps in ``closing_grt``, with 804 hold buffers
+and 547 s against 1,766 s. On its global-route parasitics the flops of ``clk`` span 271.9 to
+342.5 ps (70.6 ps). The slowest stage left is the level above the leaves, whose inputs see 130 to
+160 ps of slew at SS.

@@ -51,3 +51,7 @@ closing_grt,"f61a52c, closing_cts",global route and repair,-26.9,-127.7,-2.5,0,n
 closing_route,"f61a52c, closing_grt",detailed route,-71.3,-848.4,0.8,0,0,,"extracted; 74 min, 34.1 GB; 30563 markers in the first pass to 0"
 closing_eco,"f61a52c, closing_route",ECO,7.3,0,0.8,0,0,,"228 cells to SLVT for setup, 0 to RVT for hold, 9 slow-net drivers to SLVT, no delay cell; 339 s"
 closing,"f61a52c flow, make signoff from an empty build",sign-off,7.3,0,0.8,0,0,10274,"SIGNOFF FAIL: 24 passed; gatesim, rtl, structure, clocks, electrical failed; clk flops 261.2 to 404.7 ps (143.5 ps); hold buffers 6.86%, SLVT 12.3%, utilization 53.8%; scan shift 32 of 32"
+probe_grt_base,"closing_cts database, clock timed on global-route parasitics",global route (no repair),,,,,,,"clk flops 276.4 to 435.1 ps at SS; clknet_3_0_0_clk_root routed as a 260 um chain, 0.41 ns slew at its far load"
+probe_grt_a08,"closing_cts database, set_routing_alpha -clock_nets 0.8",global route (no repair),,,,,,,"clk flops 273.5 to 334.7 ps at SS (61.2 ps); worst clock-pin slew 136.5 ps"
+probe_grt_a10,"closing_cts database, set_routing_alpha -clock_nets 1.0",global route (no repair),,,,,,,"clk flops 271.3 to 337.0 ps at SS (65.7 ps); worst clock-pin slew 141.8 ps"
+pilot_a_grt,"uncommitted flow (clock routing alpha 0.8), closing_cts",global route and repair,14.4,0,9.4,0,not routed,20637,"804 hold buffers, 547 s; clk flops 271.9 to 342.5 ps at SS on global-route parasitics"
