@@ -38,15 +38,35 @@ $(POST_RESULTS)/1_synth.v: $(FLOW_BUILD)/1_synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# hand-off views, one session each
+# hand-off views, one session each. A session that fails part way takes its
+# target with it, so that make runs it again.
+POST_VIEW = VIEW=$(1) FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/12_views_$(1).log \
+    flow/12_views.tcl || { rm -f $@; exit 1; }
+
 $(POST_VIEWS)/waterbuck_dpc_slow.lib: $(POST_RESULTS)/6_final.odb flow/12_views.tcl $(POST_SDC)
-	VIEW=slow FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/12_views_slow.log flow/12_views.tcl
+	$(call POST_VIEW,slow)
 
 $(POST_VIEWS)/waterbuck_dpc_fast.lib: $(POST_RESULTS)/6_final.odb flow/12_views.tcl $(POST_SDC)
-	VIEW=fast FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/12_views_fast.log flow/12_views.tcl
+	$(call POST_VIEW,fast)
 
-$(POST_VIEWS)/waterbuck_dpc.lef: $(POST_RESULTS)/6_final.odb flow/12_views.tcl $(POST_SDC)
-	VIEW=abstract FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/12_views_abstract.log flow/12_views.tcl
+$(POST_VIEWS)/waterbuck_dpc_slow_clocks.txt $(POST_VIEWS)/waterbuck_dpc_slow.spef: $(POST_VIEWS)/waterbuck_dpc_slow.lib
+$(POST_VIEWS)/waterbuck_dpc_fast_clocks.txt $(POST_VIEWS)/waterbuck_dpc_fast.spef: $(POST_VIEWS)/waterbuck_dpc_fast.lib
+
+# The abstract session also writes the GDS, the netlist and the scan chain table.
+$(POST_VIEWS)/waterbuck_dpc.lef: $(POST_RESULTS)/6_final.odb $(POST_RESULTS)/6_final.gds flow/12_views.tcl \
+        constraints/waterbuck_dpc_shift.sdc $(POST_SDC)
+	$(call POST_VIEW,abstract)
+
+$(POST_VIEWS)/waterbuck_dpc.gds $(POST_VIEWS)/waterbuck_dpc.v $(POST_VIEWS)/waterbuck_dpc_scan_chains.txt: \
+        $(POST_VIEWS)/waterbuck_dpc.lef
+
+# Each mode's SDC names its reference registers on the slow corner's parasitics.
+$(POST_VIEWS)/waterbuck_dpc_func.sdc: $(POST_VIEWS)/waterbuck_dpc_slow.lib flow/12_views.tcl $(POST_SDC)
+	$(call POST_VIEW,func)
+
+$(POST_VIEWS)/waterbuck_dpc_shift.sdc: $(POST_VIEWS)/waterbuck_dpc_slow.lib flow/12_views.tcl $(POST_SDC) \
+        constraints/waterbuck_dpc_shift.sdc
+	$(call POST_VIEW,shift)
 
 flow-stitch: $(FLOW_BUILD)/7_stitch.odb
 flow-cts: $(FLOW_BUILD)/8_cts.odb
@@ -54,7 +74,8 @@ flow-grt: $(FLOW_BUILD)/9_grt.odb
 flow-route: $(FLOW_BUILD)/10_route.odb
 flow-eco: $(FLOW_BUILD)/10_eco.odb
 flow-finish: $(POST_RESULTS)/6_final.odb $(POST_RESULTS)/1_synth.v
-flow-views: $(POST_VIEWS)/waterbuck_dpc_slow.lib $(POST_VIEWS)/waterbuck_dpc_fast.lib $(POST_VIEWS)/waterbuck_dpc.lef
+flow-views: $(POST_VIEWS)/waterbuck_dpc_slow.lib $(POST_VIEWS)/waterbuck_dpc_fast.lib $(POST_VIEWS)/waterbuck_dpc.lef \
+    $(POST_VIEWS)/waterbuck_dpc_func.sdc $(POST_VIEWS)/waterbuck_dpc_shift.sdc
 
 flow-post-clean:
 	rm -rf $(POST_RESULTS) $(POST_VIEWS) $(FLOW_BUILD)/7_stitch.odb $(FLOW_BUILD)/8_cts.odb \

@@ -135,3 +135,11 @@ built = "build/flow/views/waterbuck_dpc_slow.lib"
 [[rebuilt]]
 committed = "views/waterbuck_dpc_fast.lib"
 built = "build/flow/views/waterbuck_dpc_fast.lib"
+
+[[rebuilt]]
+committed = "views/waterbuck_dpc_slow_clocks.txt"
+built = "build/flow/views/waterbuck_dpc_slow_clocks.txt"
+
+[[rebuilt]]
+committed = "views/waterbuck_dpc_fast_clocks.txt"
+built = "build/flow/views/waterbuck_dpc_fast_clocks.txt"
