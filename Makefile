@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/waterbuck_dpc.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test function four_state model scan_test measure signoff bumps early views picture clean
+.PHONY: help ci test function four_state model scan_test measure signoff release bumps early views picture clean
 
 help:
 	@echo "make ci          checks run on every landing (function, four-state, flow to placement, early, floorplan)"
@@ -17,6 +17,7 @@ help:
 	@echo "make flow-place  synthesis, floorplan, grid, taps, scan flops and placement"
 	@echo "make views       every stage to GDS and the hand-off views"
 	@echo "make signoff     every stage to GDS, the full sign-off and the project's own measurements"
+	@echo "make release     every stage to GDS and sign-off's release bars"
 
 include flow/flow.mk
 -include flow/post.mk
@@ -77,6 +78,10 @@ signoff: views bumps
 	$(MAKE) scan_test || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status
+
+# Release bars on the built design: nothing may stand open
+release: views bumps
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 ci: function four_state flow-place flow-check early
 
