@@ -84,3 +84,56 @@ The 75 points are the ECRC stage's block and expected-remainder registers, whose
 CRC matrix; the check counts them as passed on random simulation, and says so. Two flip-flops
 still come out of synthesis without a register name (``_92643_``, ``_92644_``); the check paired
 them by function.
+
+Second cause: a read-port copy of a kept register
+-------------------------------------------------
+
+The closing run's netlist, synthesized with every register kept, failed ``rtl`` again::
+
+    registers  1678 of 11923 registers ... u_regs.req_strb differs, 18 registers of the final
+               netlist have no partner (u_regs.u_slave.req_wdata[30:16], u_tracker.u_look.q[27],
+               _90189_, _90190_)
+
+The check's ``points.txt`` lists 1,677 unmatched registers, all in the descriptor table
+(``u_pwb.u_desc.g_entry[N].value[15:3]`` of 128 entries and ``u_pwb.u_desc.head[15:3]``). The dead
+registers (``req_wdata[30:16]``, which the register core never reads, and ``u_look.q[27]``, a
+constant) have no loads, so nothing behind them can fail, and the passing run ``synth_keep`` had
+them too. The cascade starts at ``_90189_`` and ``_90190_``. They have the D input and clock of
+``u_pwb.u_desc.waiting_read[1:0]``: ``memory_dff`` moved the read-address register into the read
+port of the four-entry ``waiting`` array, and ``memory_map`` rebuilt it as a flop without a name.
+Before registers were kept, ``opt_merge`` folded the copy back into the named register. With
+``keep`` the copy stays and drives the read multiplexer, whose output ``incoming[15:3]`` feeds every
+descriptor entry, while the named register drives only the counters.
+
+Synthesis now runs with ``-nordff`` (``SYNTH_ARGS`` in ``flow/config.mk``), so no register moves
+into a memory port. A flat sweep before ``keep`` also removed the dead registers, but it renamed
+about 1,200 registers after neighbouring nets and failed ``crossings``, so it was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Area (um2)
+     - Sign-off ``rtl``
+     - Sign-off ``crossings``
+   * - closing run (``keep``)
+     - 53,915
+     - 17,845
+     - FAIL, 1,678 registers
+     - PASS
+   * - flat sweep before ``keep``
+     - 56,110
+     - 18,002
+     - PASS, 564 s
+     - FAIL, 15 unlisted crossings (renamed ``u_regs.ack_rdata``)
+   * - ``keep`` and ``-nordff`` (run ``synth_nordff``)
+     - 55,027
+     - 17,927
+     - PASS, 7 of 7, 423 s
+     - PASS, 8 of 8
+
+Both checks ran on the synthesized netlist linked into a database on its own, with a scratch
+configuration. The RTL of that run had the ready-pin gating of review D10 but not the tracker and
+APB fixes that landed with it. ``rtl`` notes 34 of 40,518 compare points (ECRC block registers)
+resting on 20,000 random cycles.

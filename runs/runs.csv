@@ -55,3 +55,4 @@ probe_grt_base,"closing_cts database, clock timed on global-route parasitics",gl
 probe_grt_a08,"closing_cts database, set_routing_alpha -clock_nets 0.8",global route (no repair),,,,,,,"clk flops 273.5 to 334.7 ps at SS (61.2 ps); worst clock-pin slew 136.5 ps"
 probe_grt_a10,"closing_cts database, set_routing_alpha -clock_nets 1.0",global route (no repair),,,,,,,"clk flops 271.3 to 337.0 ps at SS (65.7 ps); worst clock-pin slew 141.8 ps"
 pilot_a_grt,"uncommitted flow (clock routing alpha 0.8), closing_cts",global route and repair,14.4,0,9.4,0,not routed,20637,"804 hold buffers, 547 s; clk flops 271.9 to 342.5 ps at SS on global-route parasitics"
+synth_nordff,"ddff465 RTL without the tracker and APB fixes, keep and -nordff",synthesis and sign-off rtl,,,,,,17927,"55027 cells; sign-off rtl PASS 7 of 7 (423 s), crossings PASS 8 of 8; a flat sweep before keep passed rtl but renamed 1,200 registers and failed crossings"
