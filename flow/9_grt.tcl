@@ -99,7 +99,7 @@ report_design_area
 # clock arrivals on global-route parasitics
 set arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
-    if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         lappend arrivals [get_property $pin arrival_max_rise]
     }
 }
