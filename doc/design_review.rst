@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 through it and recomputing its budgets. Only faults that could be shown with a failing case were
 kept. The first round gave R1 to R19 and a second round S1 to S6, and D1 to D8 were found while the
 plan's sizes were derived and the specification pages were checked against each other. D9 came
-from the gate-level simulation at sign-off, and D10 from a simulation of the core reset edges.
+from the gate-level simulation at sign-off, and D10 and D11 from simulations of the core reset
+edges.
 The plan and the interface specification were fixed as the table says.
 
 The bench runs are named by their ``+test`` argument. ``make model`` runs the two Murphi models.
@@ -266,3 +267,16 @@ script (``make measure``), the synthesis cell count and the floorplan check in C
        with the synchronized ``presetn``, so they fall just after edge 1. The ``valid`` and
        credit outputs still fall at edge 2, since they take nothing in.
      - core_reset (held beats)
+   * - D11
+     - ``rst_n`` rises while an APB write is in its access phase. The core leaves reset at the
+       second ``clk`` edge after the rise, but ``pclk_core_rst_n`` only after the second ``pclk``
+       edge. A request raised in between is taken and performed by the core, while the APB side
+       answers it with ``apb_pslverr`` because ``pclk_core_rst_n`` is still low. In RTL
+       simulation this happens when ``rst_n`` rises 5 to 10 ns after the setup edge, and the write
+       reports an error but reads back as written.
+     - serious
+     - The APB side raises a request only when ``pclk_core_rst_n`` is high at the edge at which
+       it would raise it, and answers an access without a request at once with ``apb_pslverr``
+       and read data 0. A request raised after the reset is then always performed, and a refused
+       one never is.
+     - core_reset (apb at rise)

@@ -413,9 +413,12 @@ synchronizer's setup time, and a pin that changes close to an edge may be seen o
      - Edges from the fall of ``rst_n``
      - Edges from the rise of ``rst_n``
    * - ``w_in``, ``e_cpl`` and ``e_hreq`` transfers still possible
-     - at edges 0, 1 and 2, and the TLPs they carry are lost
+     - at edges 0 and 1, and the TLPs they carry are lost
      -
-   * - every ``ready``, ``valid``, credit and containment output low
+   * - ``w_in_ready``, ``e_cpl_ready`` and ``e_hreq_ready`` low
+     - just after edge 1, so no beat transfers at edge 2 or later
+     -
+   * - every ``valid``, credit and containment output low
      - from edge 2
      -
    * - ``w_in_ready`` and ``e_cpl_ready`` high
@@ -450,10 +453,9 @@ core takes a request only once it has seen the request low, so a request raised 
 was in reset is never performed after it. After an APB reset alone the APB side waits for a leftover
 acknowledge to fall before it raises the next request.
 
-An access that is already waiting when ``rst_n`` rises can be performed and still complete with
-``apb_pslverr``. The interface specification gives the window. Software that gets an error on a
-write issued around the end of a core reset should read the register back rather than assume
-that nothing was written.
+An access that begins while the APB side still sees the core in reset raises no request to the
+core. It completes with ``apb_pslverr``, reads 0 and writes nothing, even when the core has
+already left reset, so an error after a core reset always means that nothing was written.
 
 Power
 -----

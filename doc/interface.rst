@@ -551,8 +551,8 @@ Registers
 The APB4 slave has 32-bit registers at word addresses. Port *p* has its registers at
 0x040 × *p*, and the global registers start at 0x200. An access to an unmapped or unaligned address, or any
 access while the core is in reset, completes with ``apb_pslverr`` high, reads 0 and writes
-nothing (an access still waiting as the core reset ends is the exception given under Where
-requests meet). Writes honour ``apb_pstrb`` per byte, and writes to read-only bits are ignored without
+nothing. Resets gives the ``pclk`` edges at which a core reset starts and stops refusing accesses.
+Writes honour ``apb_pstrb`` per byte, and writes to read-only bits are ignored without
 an error. Writing 1 to TRIGGER_STATUS of a port that is not contained does nothing. Accesses take several ``pclk`` cycles, because
 every register lives in the ``clk`` domain and ``apb_pready`` waits for the crossing (about seven
 ``pclk`` cycles, and a few ``clk`` cycles more for ``LOG_DATA``).
@@ -735,10 +735,11 @@ Resets
    * - ``rst_n`` alone
      - Every core flop and register returns to its reset value, except the two generation bits
        (read table and host table), which toggle. Buffered TLPs, outstanding reads and outstanding
-       host requests are lost, every port is released and the logs are emptied. While the core is
-       in reset every ``ready`` and ``valid`` output is low, ``w_in_np_credit`` and the ``ras``
-       outputs are low, and every APB access, pending or new, completes with ``apb_pslverr``
-       (see Where requests meet for an access still waiting as the reset ends).
+       host requests are lost, every port is released and the logs are emptied. The ``ready``
+       outputs are low from just after edge 1 and the ``valid`` outputs, ``w_in_np_credit`` and
+       the ``ras`` outputs from edge 2 (edges counted from the fall of ``rst_n``, below), and all
+       stay low until the core leaves reset. Every APB access that is waiting or that begins while
+       the synchronized reset is low completes with ``apb_pslverr``.
        After ``rst_n`` rises, ``e_hreq_ready`` stays low for one host timeout (see Host requests
        and the host table).
    * - ``presetn`` alone
@@ -760,6 +761,22 @@ accepted from edge 2 until the core leaves reset. The ``valid`` and credit outpu
 already high, the ``TRACKER_ENTRIES`` credit pulses of the grant follow one a cycle from edge 3,
 and otherwise from the second edge after the first one at which ``e_cpl_flushed`` is high.
 These edges hold for a reset pin that meets the synchronizer's setup time.
+
+The APB side sees the core reset through its own synchronizer in ``pclk`` (``pclk_core_rst_n``).
+Counting the first rising edge of ``pclk`` at which ``rst_n`` is high as edge 0,
+``pclk_core_rst_n`` rises just after edge 1. The APB side raises its request to the core at the
+second rising edge of ``pclk`` after the setup edge of an access (later when the acknowledge of
+the previous access has not yet fallen), and only if ``pclk_core_rst_n`` is high at that edge.
+Otherwise it raises no request, and the access completes with ``apb_pslverr`` high at the
+fourth rising edge after its setup edge, reads 0 and writes nothing. For an access that finds
+the APB side idle, this means that one whose setup edge is edge 0 or later is performed normally,
+and one whose setup edge comes before edge 0 is refused. For example, with ``rst_n`` rising 0.2 ns
+after the setup edge of a write, the write completes with ``apb_pslverr`` and the register keeps
+its reset value, and with ``rst_n`` rising 0.3 ns before it, the write is performed. A request
+once raised is answered by the core unless a new core reset cuts it, so at the end of a core
+reset an access that completes without ``apb_pslverr`` has been performed and one that completes
+with it has not. As for the core edges, this holds for a ``rst_n`` that meets the synchronizer's
+setup time, and an access whose setup edge is within that time of edge 0 may fall on either side.
 
 After a core reset the core side of the APB crossing takes a request only once it has seen the
 request low, so no access is performed twice. An access that starts in the first ``pclk`` cycle
@@ -852,8 +869,7 @@ Where requests meet
      - TLPs whose last beat was accepted before the access began are judged by the old value, and
        TLPs whose first beat was accepted after ``apb_pready`` by the new one. For the TLPs
        between, the order is free. The mask of bit 3 applies at the host lookup instead.
-   * - An APB access still waiting when ``rst_n`` rises
-     - The access can be performed by the core and still complete with ``apb_pslverr`` (in RTL
-       simulation when ``rst_n`` rises 5 to 9 ns after ``apb_penable``). A write then takes
-       effect, and a read returns 0. An access that completes earlier in the reset is not
-       performed, and one that starts after ``rst_n`` rises completes normally.
+   * - An APB access whose setup phase meets the end of a core reset
+     - An access whose request would be raised while ``pclk_core_rst_n`` is low completes with
+       ``apb_pslverr``, reads 0 and writes nothing. Once ``pclk_core_rst_n`` is high, accesses
+       are normal. Resets gives the edges.

@@ -1206,7 +1206,7 @@
     host_hold_written(32'h0000_0002);
     group_ok("late answers");
 
-    // reads, completions and host requests flowing, and every input beat held across the reset
+    // reads and completions flowing, and every input beat held across the reset
     for (int i = 0; i < 48; i++) begin
       if (i % 2 == 0) win_q.push_back(make_mrd(2'(i % 4), 32, 1'b0));
       else win_q.push_back(make_mwr(2'(i % 4), 64, 1'b1));
@@ -1337,6 +1337,76 @@
     drain();
     check_all_registers("after cut triggers");
     group_ok("no repeat");
+
+    // rst_n rises across an APB write and a read, from before their setup edge to well after it
+    for (int step = 0; step <= 50; step++) begin
+      apb_across_rise(-4.8 + 0.5 * step, 1'b1);
+      apb_across_rise(-4.8 + 0.5 * step, 1'b0);
+    end
+    wait_credit_grant();
+    drain();
+    check_all_registers("after accesses across the reset end");
+    group_ok("apb at rise");
+  endtask
+
+  // rst_n rises offset_ns after the setup edge of an access to a register at its reset value: a
+  // write of 0x7F to ERR_MASK of port 0 or a read of HOST_TIMEOUT. Offsets avoid multiples of
+  // 2.5 ns, so that rst_n never moves on an edge of pclk. An access that completes with pslverr
+  // must have written nothing and read 0, and one without must have been performed.
+  task automatic apb_across_rise(real offset_ns, bit write);
+    bit [11:0] addr = write ? port_reg(0, R_ERR_MASK) : R_HOST_TIMEOUT;
+    bit [31:0] value = write ? 32'h0000_007F : 32'h0000_003F;
+    bit [31:0] data;
+    bit [31:0] readback;
+    bit err;
+    bit readback_err;
+
+    while (apb_busy) @(negedge pclk);
+    core_reset_begin();
+    #30;
+
+    // the setup edge is the rising edge of pclk after the next falling one
+    @(negedge pclk);
+    background_done = 1'b0;
+    fork
+      begin
+        @(negedge pclk);
+        apb_access(addr, write, value, 4'hF, data, err, 1'b1);
+        background_done = 1'b1;
+      end
+    join_none
+    #(7.5 + offset_ns);
+    rst_n = 1'b1;
+    t_rst_rise = cycle;
+    quiet_until = cycle + 1;
+    core_reset_active = 1'b0;
+    model.t_reset_exit = cycle;
+    arm_host_hold(t_rst_rise + 1);
+    wait_background();
+    repeat (4) @(negedge pclk);
+
+    apb_access(addr, 1'b0, 32'h0, 4'h0, readback, readback_err);
+    check_count++;
+    if (readback_err)
+      bench_fail($sformatf("apb: read back of %03h failed after rst_n rose %.1f ns after the setup edge", addr,
+                           offset_ns));
+    else if (write && err && readback == value)
+      bench_fail($sformatf("apb: write to %03h with rst_n rising %.1f ns after the setup edge completed with pslverr and was performed",
+                           addr, offset_ns));
+    else if (write && !err && readback != value)
+      bench_fail($sformatf("apb: write to %03h with rst_n rising %.1f ns after the setup edge completed without pslverr and reads back %08h",
+                           addr, offset_ns, readback));
+    else if (!write && err && data != 0)
+      bench_fail($sformatf("apb: read of %03h with rst_n rising %.1f ns after the setup edge returned %08h with pslverr",
+                           addr, offset_ns, data));
+    else if (!write && !err && data != value)
+      bench_fail($sformatf("apb: read of %03h with rst_n rising %.1f ns after the setup edge returned %08h", addr,
+                           offset_ns, data));
+    if (write && readback == value) model.apb_write(addr, value, 4'hF);
+    bench_note($sformatf("apb %s with rst_n rising %.1f ns after the setup edge: pslverr %0d, %s %08h",
+                         write ? "write" : "read", offset_ns, err, write ? "reads back" : "returned",
+                         write ? readback : data));
+    raise_flushed_when_drained();
   endtask
 
   task automatic offer_held_beats(logic win_sop, logic win_eop, logic ecpl_sop, logic ecpl_eop);
@@ -1353,21 +1423,27 @@
   // stay on the pins until the core is out of reset. Counting the first clk edge that samples
   // rst_n low as edge 0, the core is in reset from edge 2 to the second edge that samples rst_n
   // high, and no beat may be taken at any of those edges.
+  // The e_hreq slots must be empty at edge 0: two requests taken into occupied slots at edges 0
+  // and 1 drop e_hreq_ready by flow control alone, and edge 2 would then prove nothing for it.
   task automatic core_reset_held_beats(int low_cycles);
     logic win_sop;
     logic win_eop;
     logic ecpl_sop;
     logic ecpl_eop;
+    dpc_tlp request;
     int waited = 0;
+    int hreq_idle = 0;
     int last_edge = low_cycles + 1;
     int early_taken = 0;
 
-    // a cycle with a beat and ready on every input stream
+    // a cycle with a beat and ready on w_in and e_cpl, and e_hreq ready after a quiet spell
     while (waited < 4000) begin
       @(posedge clk);
       #0.1;
-      if (hreq_q.size() < 2) send_host_request(make_host_request(2'(waited % 4), HOST_CFGRD));
-      if (n_w_in_valid && n_e_cpl_valid && n_e_hreq_valid && w_in_ready && e_cpl_ready && e_hreq_ready) break;
+      if (n_w_in_valid && n_e_cpl_valid && w_in_ready && e_cpl_ready && e_hreq_ready && !hreq_busy
+          && hreq_idle >= 32)
+        break;
+      hreq_idle = n_e_hreq_valid ? 0 : hreq_idle + 1;
       waited++;
     end
     if (waited >= 4000) bench_fail("held beats: no cycle with a beat and ready on every input stream");
@@ -1375,6 +1451,12 @@
     win_eop = n_w_in_eop;
     ecpl_sop = n_e_cpl_sop;
     ecpl_eop = n_e_cpl_eop;
+
+    // a host request of its own on e_hreq, which the reset will take away with the rest
+    request = make_host_request(2'(waited % 4), HOST_CFGRD);
+    n_e_hreq_port = request.port;
+    n_e_hreq_hdr = request.hdr;
+    n_e_hreq_data = 32'h0;
 
     // the agents drop their TLPs, but the pins keep the beats
     core_reset_begin();

@@ -1,8 +1,8 @@
-Closing run
-===========
+First closing run
+=================
 
-The closing run is one ``make signoff`` in a fresh clone of main with ``build/`` linked to an
-empty folder, 8 threads, started at 06:08 on commit f61a52c. No stage was run by hand. The
+The first closing run (``closing`` in the run table) was one ``make signoff`` in a fresh clone of
+main with ``build/`` linked to an empty folder, 8 threads, started at 06:08 on commit f61a52c. No stage was run by hand. The
 checkout was fast-forwarded twice while it ran, each time to a commit that changes no input of a
 stage that had not yet started or had already run:
 
