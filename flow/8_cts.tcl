@@ -62,18 +62,23 @@ set small_gate_master [$db findMaster ICGx1_ASAP7_75t_SL]
 
 # Splits located sinks into groups by halving the longer side, until each
 # group is within the fanout and span limits.
-proc split_sinks {sinks} {
+proc split_sinks {sinks {fanout_limit ""} {span_limit ""}} {
     global gate_fanout_limit gate_span_limit dbu
+    if {$fanout_limit eq ""} {
+        set fanout_limit $gate_fanout_limit
+        set span_limit $gate_span_limit
+    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
     set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {[llength $sinks] <= 1 || ([llength $sinks] <= $gate_fanout_limit && $width + $height <= $gate_span_limit)} {
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $fanout_limit && $width + $height <= $span_limit)} {
         return [list $sinks]
     }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
     set cut [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $fanout_limit $span_limit] \
+                   [split_sinks [lrange $sorted $cut end] $fanout_limit $span_limit]]
 }
 
 set gates {}
@@ -279,6 +284,58 @@ clock_tree_synthesis -clk_nets [list clk_root pclk] -buf_list $clock_buffers \
     -macro_clustering_size 12 -macro_clustering_max_diameter 30 -balance_levels \
     -distance_between_buffers 50 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# The builder's last level joins a branch point to the leaf buffers of its
+# region, up to 19 loads over 100 x 58 um, and the router makes a chain of
+# such a net: 0.37 ns of slew at the far loads once routed (closing run,
+# clknet_3_0_0_clk_root). Each net above the leaves with more than two loads
+# spread wider than 40 um is split into groups of at most 5 loads within
+# 40 um, each driven by a copy of its buffer at the branch point, so that
+# every copy sees one short star.
+set split_fanout_limit 5
+set split_span_limit 40.0
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+        || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set groups [split_sinks $sinks $split_fanout_limit $split_span_limit]
+    if {[llength $sinks] <= 2 || [llength $groups] <= 1} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$index"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        $copy setLocation {*}[$buffer getLocation]
+        $copy setPlacementStatus PLACED
+        incr split_count
+    }
+}
+puts "cts: $split_count buffer copies on wide tree nets"
+detailed_placement
 estimate_parasitics -placement
 
 # Returns the late clock arrival at a pin at the slow corner in ps, with the

@@ -381,3 +381,43 @@ SS and hold +9.4 ps at FF, against -26.9 ps and -2.5 ps in ``closing_grt``, with
 and 547 s against 1,766 s. On its global-route parasitics the flops of ``clk`` span 271.9 to
 342.5 ps (70.6 ps). The slowest stage left is the level above the leaves, whose inputs see 130 to
 160 ps of slew at SS.
+
+Splitting the nets above the leaves
+-----------------------------------
+
+The second closing start (commit 47bc1aa, with the RTL fixes) gave a tree whose global-route
+stage printed ``clk flops at the slow corner, 267.0 to 380.6 ps``. The same probe as above shows
+``clknet_3_0_0_clk_root`` again as the cause: 19 loads (15 leaf buffers, two gate copies of
+``u_tracker.u_out`` and both clock pins of ``u_tracker.u_host.u_sram``) over 100 x 58 um, with up
+to 643 ps of slew at its far loads at the trade-off of 0.8, 529 ps at 0.0 and 189 ps at 1.0. The
+trade-off only reshapes a net that is too large for one driver, and which setting serves depends
+on the net.
+
+The tree stage now splits every net above the leaves that has more than two loads spread wider
+than 40 um: its loads are cut into groups of at most five within 40 um, and each group gets a copy
+of the net's buffer, placed with it at the branch point. Every copy then drives one short star,
+and the branch keeps its depth, so the builder's balance holds. On the second start's stitched
+database (run ``pilot_b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe of the global-route stage (SS only)
+     - clk flops (ps)
+     - Worst clock-pin slew (ps)
+     - Clock pins over 60 ps
+     - Setup SS / hold FF at global route (ps)
+   * - second closing start, no split
+     - 264.8 to 528.3
+     - 643.3 (``clkbuf_leaf_106_clk_root/A``)
+     - 240
+     - +8.5 / +9.4
+   * - ``pilot_b``, 47 buffer copies
+     - 265.1 to 344.2, mean 294.1
+     - 116.9 (a ``u_tracker.u_out`` gate copy)
+     - 94
+     - +21.2 / +3.8
+
+At the tree stage the split moves the flops from 258.6 to 311.3 ps to 254.8 to 308.8 ps, and the
+hold buffers from 6,127 to 7,151 (5.1% of cell area). Only a routed and extracted run can show how
+much of the remaining 79 ps of spread routing keeps.

@@ -56,3 +56,5 @@ probe_grt_a08,"closing_cts database, set_routing_alpha -clock_nets 0.8",global r
 probe_grt_a10,"closing_cts database, set_routing_alpha -clock_nets 1.0",global route (no repair),,,,,,,"clk flops 271.3 to 337.0 ps at SS (65.7 ps); worst clock-pin slew 141.8 ps"
 pilot_a_grt,"uncommitted flow (clock routing alpha 0.8), closing_cts",global route and repair,14.4,0,9.4,0,not routed,20637,"804 hold buffers, 547 s; clk flops 271.9 to 342.5 ps at SS on global-route parasitics"
 synth_nordff,"ddff465 RTL without the tracker and APB fixes, keep and -nordff",synthesis and sign-off rtl,,,,,,17927,"55027 cells; sign-off rtl PASS 7 of 7 (423 s), crossings PASS 8 of 8; a flat sweep before keep passed rtl but renamed 1,200 registers and failed crossings"
+closing2_start,"47bc1aa, make signoff from an empty build",global route (stopped),8.5,0,9.4,0,not routed,20741,"clk flops 267.0 to 380.6 ps on global-route parasitics; clknet_3_0_0_clk_root 643 ps slew at its far loads; stopped for the split of wide tree nets"
+pilot_b,"uncommitted flow (wide tree nets split), closing2 stitched database",clock tree and global route,21.2,0,3.8,0,not routed,,"47 buffer copies; clk flops 265.1 to 344.2 ps at SS on global-route parasitics, worst clock-pin slew 116.9 ps; 7151 hold buffers at the tree stage (5.1%)"
