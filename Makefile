@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/waterbuck_dpc.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test function four_state model scan_test measure signoff release bumps early views picture clean
+.PHONY: help ci ci-flow test function four_state model scan_test measure signoff release bumps early views picture clean
 
 help:
 	@echo "make ci          checks run on every landing (function, four-state, flow to placement, early, floorplan)"
@@ -83,7 +83,13 @@ signoff: views bumps
 release: views bumps
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
-ci: function four_state flow-place flow-check early
+# The checks on the RTL and the flow to placement share no file, so they run
+# side by side.
+ci:
+	$(MAKE) -j3 function four_state ci-flow
+
+ci-flow: flow-place
+	$(MAKE) -j2 flow-check early
 
 test: ci
 
