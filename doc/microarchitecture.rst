@@ -4,7 +4,8 @@ Waterbuck-DPC microarchitecture
 The block has five units under the top ``waterbuck_dpc``. Device TLPs flow west to east through
 ``dpc_check`` and ``dpc_pwb``. Fabric traffic flows east to west through ``dpc_tracker``, which
 also owns both tracker tables and the completer-abort path. ``dpc_regs`` holds the registers and
-the APB crossing, and ``dpc_hdr_log`` the four header logs. The top holds the reset synchronizers
+the APB crossing, and ``dpc_hdr_log`` the four header logs. The top holds the reset synchronizers,
+gates the ``w_in_ready``, ``e_cpl_ready`` and ``e_hreq_ready`` pins with the synchronized core reset,
 and wires the units together. This page fixes the signals between the units, so that each unit
 can be built and tested alone.
 
