@@ -116,9 +116,10 @@ Tools the project needs, all used where they are installed:
 
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs
 `signoff run signoff/waterbuck_dpc.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the flow through placement (`make flow-place`), the floorplan and
-scan check (`make flow-check`) and `signoff run --early` on the placed database. A clean clone of
-commit 4b76503 with an empty environment passed it in 44 minutes.
+four-state reset simulation and the flow through placement (`make flow-place`) side by side, then
+the floorplan and scan check (`make flow-check`) and `signoff run --early` on the placed database.
+A clean clone of commit 5d79f77 with an empty environment passed it in 36 minutes, most of which
+is sign-off's bench, coverage and mutant runs (about 32 minutes together).
 
 | target | what it does |
 |---|---|
@@ -130,6 +131,7 @@ commit 4b76503 with an empty environment passed it in 44 minutes.
 | `make flow-corridors`, `make flow-ir` | track count at the stream corridors, static drop with the SRAM loads |
 | `make views` | every stage to GDS: scan chains, clock tree, global and detailed route, ECO, fill, GDS and the hand-off views |
 | `make signoff` | `make views`, the bump feed points checked against `signoff/waterbuck_dpc.bumps.toml`, the full sign-off, `make scan_test` and `make measure` |
+| `make release` | `make views`, the bump check and sign-off's release bars (`signoff run --release`) |
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
 
