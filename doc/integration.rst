@@ -9,10 +9,9 @@ crosses the other way. The APB slave and the RAS outputs are on the north edge, 
 reset and scan pins on the south edge.
 
 Ports and registers are specified in the interface specification. These notes give what chip
-integration must provide and what it can rely on. Unless a figure names another run, it comes
-from the closing run (``closing`` in the run table), whose routed database wrote the views in
-``views/``. That run is not signed off, and the misses that concern integration are listed at the
-end.
+integration must provide and what it can rely on. The layout, timing and test figures come from
+the second closing run (``closing2``), a full build of commit 5d79f77 whose routed database wrote
+the views in ``views/``. The points that are still open for integration are listed at the end.
 
 Outline and placement
 ---------------------
@@ -258,17 +257,19 @@ sets for every pin in that mode.
 synchronizer stage within one core period (909 ps), so the chip needs no timing on them beyond
 the pulse widths under Resets.
 
-Every output comes straight from a flop and every input goes straight into a flop, apart from the
-three ready inputs (``w_out_ready``, ``e_req_ready``, ``e_scpl_ready``), which must also advance
-their stream's output register in the cycle they are seen. They therefore have the largest setup
-times in the models below.
+Every output comes from a flop and every input goes straight into a flop, apart from the three
+ready inputs (``w_out_ready``, ``e_req_ready``, ``e_scpl_ready``), which must also advance their
+stream's output register in the cycle they are seen. ``w_out_ready`` and ``e_req_ready`` therefore
+have the largest setup times of the ``clk`` inputs in the models below. The three ready outputs
+(``w_in_ready``, ``e_cpl_ready``, ``e_hreq_ready``) are ANDed with the synchronized core reset
+after their flop, so that they fall in the cycle before the core enters reset (see Resets).
 
 Timing models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views/waterbuck_dpc_slow.lib`` (SS, 0.63 V, 100 C) and ``views/waterbuck_dpc_fast.lib`` (FF,
-0.77 V, 0 C) are models of the routed block with its extracted parasitics. Both define the cell
-``waterbuck_dpc``. They are meant to be used this way:
+0.77 V, 0 C) are models of the routed block of ``closing2`` with its extracted parasitics. Both
+define the cell ``waterbuck_dpc``. They are meant to be used this way:
 
 - One corner per timing session. The slow model goes into the setup session and the fast model
   into the hold session. When the views were written, a session with both corners loaded gave
@@ -276,16 +277,17 @@ Timing models at chip level
   read alone.
 - The arcs count no driving cell. The models were written with the outside drivers of the
   constraints held back, so the chip's own drivers and nets are timed by the chip's analysis. The
-  input capacitance of each pin is in the model. The largest are on the east edge (up to 20.3 fF
-  on ``e_cpl_hdr`` bits, 17.6 fF on ``e_cpl_eop``, 16.4 fF on ``e_req_ready``), and the fabric
-  agent's drivers must be sized for them.
+  input capacitance of each pin is in the model. The largest are on the east edge (at SS up to
+  9.7 fF on ``e_req_ready``, 9.5 fF on ``e_cpl_hdr`` bits and 9.4 fF on ``e_cpl_data`` bits), and
+  the fabric agent's drivers must be sized for them.
 - The block's clock tree is inside the model. Every arc is referenced to the ``clk`` or ``pclk``
   pin and includes the insertion delay from the pin to the register, with no source latency. The
   chip's analysis propagates its own tree up to the pin and must not add the block's insertion
-  again. The models record the tree as a clock path from the pin of 225.2 to 416.6 ps at SS and
-  164.4 to 349.0 ps at FF for ``clk``, and 65.4 to 89.4 ps at SS for ``pclk``.
+  again. The models record the tree as a clock path from the pin of 189.5 to 322.2 ps at SS and
+  151.3 to 251.1 ps at FF for ``clk``, and 65.5 to 84.9 ps at SS and 46.8 to 55.7 ps at FF for
+  ``pclk``.
 
-The worst constraints and delays of the models, with the outside loads of the budgets:
+The worst constraints and delays of the ``closing2`` models, with the outside loads of the budgets:
 
 .. list-table::
    :header-rows: 1
@@ -295,56 +297,84 @@ The worst constraints and delays of the models, with the outside loads of the bu
      - FF (ps)
      - Worst pin
    * - setup of ``w_out_ready``
-     - 170.9
-     - 81.3
+     - 182.5
+     - 109.3
      -
    * - setup of the other ``w_*`` inputs
-     - -8.6
-     - -81.9
-     - ``w_in_data[150]``
+     - -14.6
+     - -76.9
+     - ``w_in_data[223]`` (SS), ``w_in_data[104]`` (FF)
    * - setup of ``e_req_ready``
-     - 36.9
-     - 6.0
+     - 71.8
+     - 27.4
      -
    * - setup of the other ``e_*`` inputs
-     - -19.9
-     - -70.0
-     - ``e_cpl_hdr[3]``
+     - -26.0
+     - -66.3
+     - ``e_scpl_ready``
    * - hold of a ``clk`` input
-     - 226.9
-     - 172.1
-     - ``e_cpl_hdr``
+     - 185.5
+     - 161.7
+     - ``e_cpl_data[37]``
    * - clock to a ``w_*`` output, 4 fF
-     - 369.8 to 545.4
-     - 259.6 to 359.2
-     - ``w_out_valid``
+     - 356.3 to 563.4
+     - 248.7 to 364.2
+     - ``w_out_valid`` (SS), ``w_out_hdr[60]`` (FF)
    * - clock to an ``e_*`` output, 10 fF
-     - 369.3 to 578.6
-     - 247.1 to 395.1
-     - ``e_req_data[152]``
+     - 366.3 to 580.6
+     - 245.0 to 405.4
+     - ``e_req_data[232]`` (SS), ``e_req_data[221]`` (FF)
    * - clock to a ``ras_*`` output, 10 fF
-     - 367.3 to 530.6
-     - 245.7 to 336.6
-     - ``ras_contained[2]``
+     - 369.6 to 500.7
+     - 243.2 to 321.6
+     - ``ras_contained[1]``
    * - clock to an ``apb_*`` output, 10 fF
-     - 204.1 to 352.1
-     - 120.6 to 191.9
+     - 198.4 to 363.8
+     - 115.4 to 194.9
      - ``apb_pslverr``
 
 Clock insertion that the neighbours must match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the closing run the ``clk`` flops of the block are clocked 261.2 to 404.7 ps after the ``clk``
-pin at SS with extracted parasitics, with a mean of 301.7 ps, and the SRAM clock pins 267.6 to
-366.7 ps with a mean of 291.6 ps. The ``pclk`` flops are clocked 113.4 to 131.0 ps after the
-``pclk`` pin, with a mean of 125.3 ps. These are the figures of the clock summary (``make
-measure``), which is written to the build folder and is not yet among the committed views.
+The clock summaries of ``closing2`` (``views/waterbuck_dpc_slow_clocks.txt`` and
+``views/waterbuck_dpc_fast_clocks.txt``) give these arrivals after the clock pins, on extracted
+parasitics and midway between the early and the late arrival:
 
-A neighbour whose port registers are clocked 301.7 ps after the block's ``clk`` pin at SS
-therefore sees exactly the budgets above. From the worst arcs of the models, with the minimum
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS min, mean, max (ps)
+     - FF min, mean, max (ps)
+   * - 11,844 ``clk`` flops
+     - 233.3, 259.0, 302.5
+     - 168.7, 194.7, 229.0
+   * - 34 SRAM clock pins
+     - 208.0, 260.7, 301.4
+     - 161.6, 197.9, 230.0
+   * - 94 ``pclk`` flops
+     - 101.2, 107.4, 112.6
+     - 62.0, 65.0, 68.5
+
+The flop mean is the insertion that the neighbours' trees must match. A neighbour whose port
+registers are clocked 259.0 ps after the block's ``clk`` pin at SS, or 194.7 ps at FF, sees exactly
+the budgets above.
+
+The windows below are worked out from the worst arcs of the ``closing2`` models, with the minimum
 delays of 0 ps and the clock uncertainty (27 ps setup, 8 ps hold) counted once more on top of the
-models, the neighbour's clock may arrive at its port registers within these windows, measured from
-the block's ``clk`` pin:
+models. For a neighbour's clock that arrives at its port registers L after the block's ``clk``
+pin, each kind of port path gives one bound:
+
+- hold at a block input: L is at least the hold constraint plus 8 ps
+- setup at a block input: L is at most 909 ps less the input budget, the setup constraint and
+  27 ps
+- hold at the neighbour: L is at most the shortest clock to output less 8 ps
+- setup at the neighbour: L is at least the longest clock to output plus the output budget and
+  27 ps, less 909 ps
+
+For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 182.5 - 27 = 339.5 ps. Taking the
+tightest bound at each end over every ``clk`` port, the neighbour's clock may arrive within these
+windows, measured from the block's ``clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -355,20 +385,20 @@ the block's ``clk`` pin:
      - Latest (ps)
      - Set by
    * - SS
-     - 234.9
-     - hold of ``e_cpl_hdr``
-     - 351.1
+     - 193.5
+     - hold of ``e_cpl_data[37]``
+     - 339.5
      - setup of ``w_out_ready``
    * - FF
-     - 180.1
-     - hold of ``e_cpl_hdr``
-     - 237.7
+     - 169.7
+     - hold of ``e_cpl_data[37]``
+     - 235.2
      - hold at the neighbour, from ``ras_err_nonfatal``
 
-The SS mean of 301.7 ps lies 67 ps inside the early end of its window and 49 ps inside the late
-end. The block's own mean at FF is not reported by the clock summary, so the FF window is the one
-to meet. A neighbour that
-is faster than the window at FF must add delay on its side of the inputs.
+The SS mean of 259.0 ps lies 65.5 ps inside the early end of its window and 80.5 ps inside the
+late end. The FF mean of 194.7 ps lies 25.0 ps inside the early end and 40.5 ps inside the late
+end, so the FF window is the narrower one to meet. A neighbour that is faster than the window at FF
+must add delay on its side of the inputs.
 
 Resets
 ------
@@ -439,23 +469,31 @@ synchronizer's setup time, and a pin that changes close to an edge may be seen o
 A beat or request that the neighbour offers in the first cycle after ``rst_n`` rises simply waits
 on its stream until ``ready`` rises. The long wait for ``e_hreq_ready`` is one host timeout (three
 timer ticks), which keeps a host tag from being reused while a device answer to a request from
-before the reset can still arrive. The bench measured the rise at edge 49,154 in the closing run
-(``bench_host_hold_edge`` in the sign-off figures). Software that needs host requests sooner
-writes a smaller ``HOST_TIMEOUT`` within the first 256 cycles, which shortens the wait by the same
-formula, and devices must then answer within that shorter timeout.
+before the reset can still arrive. The sign-off bench reports this edge as
+``bench_host_hold_edge``. Software that needs host requests sooner writes a smaller
+``HOST_TIMEOUT`` within the first 256 cycles, which shortens the wait by the same formula, and
+devices must then answer within that shorter timeout.
 
 First APB access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An access that starts (``apb_psel`` high) in the first ``pclk`` cycle after ``rst_n`` or
 ``presetn`` rises completes normally, and it may wait in ``apb_pready``. After a core reset the
-core takes a request only once it has seen the request low, so a request raised while the core
-was in reset is never performed after it. After an APB reset alone the APB side waits for a leftover
-acknowledge to fall before it raises the next request.
+core takes a request only once it has seen the request low, so no access is performed twice.
+After an APB reset alone the APB side waits for a leftover acknowledge to fall before it raises
+the next request.
 
-An access that begins while the APB side still sees the core in reset raises no request to the
-core. It completes with ``apb_pslverr``, reads 0 and writes nothing, even when the core has
-already left reset, so an error after a core reset always means that nothing was written.
+The APB side raises its request to the core at the second rising edge of ``pclk`` after the
+setup edge of an access (later when the previous acknowledge has not yet fallen), and only if it
+sees the core out of reset at that edge. Counting the first rising edge of ``pclk`` at which
+``rst_n`` is high as edge 0, an access that finds the APB side idle is performed normally when its
+setup edge is edge 0 or later. One whose setup edge comes earlier raises no request and
+completes with ``apb_pslverr`` at the fourth edge after its setup edge, reads 0 and writes
+nothing, even when the core has already left reset. A request once raised is answered unless a
+new core reset cuts it, so at the end of a core reset an access that completes with
+``apb_pslverr`` has written nothing and one that completes without it has been performed. An
+access whose setup edge is within the synchronizer's setup time of edge 0 may fall on either
+side.
 
 Power
 -----
@@ -539,8 +577,8 @@ Drop and its share of the limit
 
 The specification allows a static drop of 2% on each rail, 14 mV at 0.7 V, and since the drops of
 the levels add, the limit has to be shared between the block and the chip above its bump points.
-The closing run's sign-off drop analysis, with ideal supplies at the feed points and the block's
-power at TT with the workload's activity (171.4 mW), gave:
+The ``closing2`` sign-off drop analysis, with ideal supplies at the feed points and the block's
+power at TT with the workload's activity (171.7 mW), gave:
 
 .. list-table::
    :header-rows: 1
@@ -551,27 +589,28 @@ power at TT with the workload's activity (171.4 mW), gave:
      - Share of the 2% limit used by the block
      - Left for the levels above the bump points
    * - ``VDD``
-     - 8.09 mV, 1.16%
+     - 8.15 mV, 1.16%
      - buffer data SRAM 5, at (82.2, 123.3) um
      - 58%
      - 0.84%, 5.9 mV
    * - ``VSS``
-     - 9.31 mV, 1.33%
+     - 9.28 mV, 1.33%
      - buffer data SRAM 1, at (53.4, 122.9) um
      - 66%
      - 0.67%, 4.7 mV
 
 The power figure rests on the kit's typical-only SRAM Liberty, which gives most of it, so it and
 the drop are estimates. It is well above the plan's 65 to 75 mW, and eight instances draw about
-1.4 W on that figure. How much of the remaining drop the bumps, the package and the chip-level
-supply take is for chip integration to check.
+1.4 W on that figure. How much of the remaining drop the bumps, the package and the
+chip-level supply take is for chip integration to check.
 
 Test
 ----
 
 Scan is full scan with 16 chains. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``, so no
 chain crosses a clock domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAM
-macros are not on the chains.
+macros are not on the chains. The scan chain table of ``closing2`` (``make views``) gives the
+chains as stitched:
 
 .. list-table::
    :header-rows: 1
@@ -579,26 +618,32 @@ macros are not on the chains.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 3, 7, 11
+     - Pattern at ``scan_out``
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
      - 789
-   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
+     - inverted
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk``
      - 790
+     - as loaded
    * - 15
      - ``pclk``
      - 94
+     - as loaded
 
 The scan flops have an inverted output only, so each flop inverts the stream once and a chain of
-odd length (chains 0, 3, 7 and 11) delivers its pattern inverted at ``scan_out``.
+odd length delivers its pattern inverted at ``scan_out``. The chains hold all 11,938 flops of the
+block.
 
 In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` is the only test
 pin: it selects the scan input of every flop and also opens every clock gate, and it must be low
 in functional operation. The block has no separate test-mode pin, and the resets need no test
 control, because the reset synchronizers are ordinary scan flops and every reset is synchronous.
-A load of the longest chain takes 790 shift cycles, 7.9 us. The closing run's scan shift
-simulation (``make scan_test``) passed a flush and a load through every chain on the final netlist,
-32 of 32. Capture with test patterns was neither generated nor timed beyond the functional mode.
+A load of the longest chain takes 790 shift cycles, 7.9 us. The scan shift simulation
+(``make scan_test``, a flush and a load through every chain on the final netlist) has no result
+for ``closing2`` in these notes. Capture with test patterns was neither generated nor timed beyond
+the functional mode.
 
 Neighbour rules
 ---------------
@@ -708,11 +753,15 @@ Views
      - extracted parasitics of the routed block, one file per corner from the same rules
    * - SDC
      - ``make views`` (build folder), ``constraints/``
-     - the functional-mode constraints as read by the views stage, and both modes in the
-       repository
+     - the constraints of both modes as written by the timer of the views stage, and both modes
+       in the repository
+   * - scan chain table
+     - ``make views`` (build folder)
+     - the 16 chains with their ports, length, clock and polarity
    * - clock summary
-     - ``make measure`` (build folder)
-     - clock arrival at every SRAM clock pin and the flop spread
+     - ``views/waterbuck_dpc_slow_clocks.txt``, ``views/waterbuck_dpc_fast_clocks.txt``
+     - insertion at each clock port, flop spread, port registers about the mean and the arrival
+       at every SRAM clock pin, at SS and FF
 
 The SRAM timing in all views comes from the kit's typical-only models, so every figure that
 depends on it is an estimate.
@@ -720,14 +769,10 @@ depends on it is an estimate.
 Open points
 -----------
 
-- The closing run is not signed off. One clock net spreads over 90 by 65 um, so 244 of 5,259 port
-  registers are more than 45.45 ps from the mean (worst 93.6 ps late, the ``w_out`` register),
-  the flop spread is 143.5 ps against 80 ps and the insertion is 404.7 ps against 350 ps. The
-  models above include this, and the port margins are the ones they give.
-- The clock summary is not among the committed views, and it reports SS only, so the block's own
-  mean at FF is not known. The FF window above comes from the model.
+- The block is not signed off. In ``closing2`` every timing, clock, electrical, layout and
+  simulation check passes (setup +8.7 ps at SS, hold +1.4 ps at FF, every port register within
+  41.1 ps of the mean, scan shift 32 of 32), but sign-off's RTL comparison finds one register
+  of the final netlist, ``u_regs.req_strb``, that differs from the RTL.
 - A mirrored placement (MY) was not built or checked, and the abstract does not allow it.
 - How the bumps, the package and the chip supply share the remaining drop is not analysed here.
 - Capture with test patterns and an ATPG coverage figure do not exist.
-- An APB access waiting when ``rst_n`` rises can be performed and still complete with
-  ``apb_pslverr``, which the RTL allows and software has to live with.

@@ -426,6 +426,15 @@ At TT with the activity of the workload run:
 The block average is 1.7 W/mm2. The buffer field puts about 23 mW on its 5,230 um2, 4.4 W/mm2,
 and the tracker row is close to that, so these two areas set the grid.
 
+Sign-off's power check of the closing run (``closing2``) gives two figures that must be kept apart.
+The cells take 28.9 mW at TT with the workload's activity (internal, switching and leakage of every
+standard cell, clock tree included). The macros take 142.7 mW in their own Liberty, whose single
+typical corner and flat per-access energies are an estimate and far above the specification's load
+figures. With the specification's per-macro figures (39 mW) the block takes 67.9 mW, within the
+estimate above. The grid was sized, and the project's own drop run (``make flow-ir``) is made, with
+those figures. Sign-off's ``ir`` check loads the grid with the Liberty total of 171.7 mW, so its
+drop is the pessimistic one.
+
 IR drop budget
 ~~~~~~~~~~~~~~
 
@@ -614,17 +623,21 @@ Signals route on M2 to M7 with M1 for cell pins, and M8 and M9 carry power only.
 Clocking
 --------
 
-The clock pin drives one root buffer placed at the pin. Every clock gate is first cloned until
-each copy drives at most 16 flops within 24 um, and each copy is placed at the centre of its
-group, so that a gate works as a leaf driver. The tree builder then builds the root nets and
-balances the gates' clock pins and the ungated flops together, using the wire RC of M5 for clock
-nets. We build no trunk by hand, because the tree builder does not balance gated branches below a
-fixed trunk. Clock buffers and clock gates are SLVT: at 0.63 V the LVT tree of the first routed
-block spent 240 of its 375 ps of insertion in its cells. A flop that the builder hangs high on
-the tree, more than 25 ps ahead of the flop mean, gets one to three small buffers in front of its
-clock pin. We aim for about 50 ps of flop skew after the tree, below the 80 ps limit, because
-routing adds RC to the clock nets after the tree is built (*CTS optimization in practice: from
-skew trade-offs to convergence strategy*, in Chinese, section 6.1).
+The clock pin drives one root buffer placed at the pin. Every clock gate is first cloned until each
+copy drives at most 16 flops within 24 um, and each copy is placed at the centre of its group, so
+that a gate works as a leaf driver. The tree builder then builds the root nets and balances the
+gates' clock pins and the ungated flops together, using the wire RC of M5 for clock nets. We build
+no trunk by hand, because the tree builder does not balance gated branches below a fixed trunk.
+Clock buffers and clock gates are SLVT: at 0.63 V the LVT tree of the first routed block spent 240
+of its 375 ps of insertion in its cells. A flop that the builder hangs high on the tree, more than
+25 ps ahead of the flop mean, gets one to three small buffers in front of its clock pin. The
+builder's last level joins each branch point to the leaf buffers of its region, and the router
+would make a chain of such a net, so every net above the leaves with more than two loads over 40 um
+is split into groups of at most five, each driven by a copy of the buffer at the branch point. The
+router builds clock nets close to shortest paths from their drivers (``set_routing_alpha
+-clock_nets 0.8``). We aim for about 50 ps of flop skew after the tree, below the 80 ps limit,
+because routing adds RC to the clock nets after the tree is built (*CTS optimization in practice:
+from skew trade-offs to convergence strategy*, in Chinese, section 6.1).
 
 SRAM clock pins are disconnected before the tree is built and hung on the register tree
 afterwards, at a node that makes them arrive 30 to 60 ps ahead of the flop mean. There is no
@@ -643,12 +656,11 @@ separate macro tree. The early clock helps both sides of the macro:
      - 590 ps
      - 635 ps
 
-In the closing run the SRAM clock pins landed between 34 ps ahead of the flop mean and 65 ps
-behind it, outside this window for most macros, and every SRAM path still met timing: setup
-+38.5 ps into and +12.2 ps out of the macros at SS, hold +4.0 ps into and +102.9 ps out of them at
-FF. The window is therefore a means, not a limit. The one pin behind by 65 ps (the log RAM of
-port 2, at 366.7 ps) is over the 350 ps insertion limit, on the routed clock net that the closing
-run record describes.
+In the closing run (``closing2``) the SRAM clock pins land between 51 ps ahead of the flop mean
+and 42 ps behind it at SS (``views/waterbuck_dpc_slow_clocks.txt``), outside this window for most
+macros and within the 350 ps insertion limit at every pin (324.2 ps at most, late arrival). Every
+SRAM path still meets timing in sign-off: setup +41.8 ps into and +8.8 ps out of the macros at SS,
+hold +4.8 ps into and +112.6 ps out of them at FF. The window is therefore a means, not a limit.
 
 With the macro clocks on time, the 2,256 SRAM input pins would need about 10,000 hold buffers,
 7.5% of the cell area. Hung 45 ps early they need about 4,500 (3.4%). The inputs with a minimum
@@ -708,6 +720,56 @@ The grid has these parts:
 
 The grid run with the macro loads of the memory table checks each level against its share of the
 drop before placement, and sign-off checks the total.
+
+Plan against the closing run
+----------------------------
+
+The closing run (``closing2``, ``runs/closing_run.rst``) differs from the plan's figures here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan (estimate)
+     - Closing run
+     - Why they differ
+   * - cells
+     - 50,000
+     - 55,236 synthesized, 71,125 placed
+     - registers are kept apart (``runs/rtl_check.rst``), and the tree, hold and scan-enable
+       buffers come after synthesis
+   * - flops
+     - 14,000
+     - 11,938
+     - the control estimate of 3,900 flops was high
+   * - cell area
+     - 9,800 um2
+     - 7,532 um2 synthesized, 10,270 um2 routed
+     - hold buffers (5.41% of cell area) and the clock tree
+   * - utilization at floorplan
+     - 49.9%
+     - 49.2%, 53.8% routed
+     - the outline was fixed at RTL freeze from a slightly smaller netlist
+   * - clock insertion at SS
+     - 320 ps budget
+     - 327.8 ps at the latest flop, mean 281.0 ps
+     - routing adds RC on the nets above the leaves, and the SLVT clock cells keep the total under the 350 ps limit
+   * - flop skew
+     - about 50 ps after the tree
+     - 54.0 ps at the tree stage, 77.7 ps routed
+     - routing adds RC on the nets above the leaves
+   * - SRAM clock pins
+     - 30 to 60 ps ahead of the flop mean
+     - 51 ps ahead to 42 ps behind
+     - see Clocking; every SRAM path meets timing
+   * - power at TT
+     - 65 to 75 mW
+     - 171.7 mW by Liberty, 67.9 mW with the specification's macro loads
+     - see Power estimate
+   * - IR drop, VDD and VSS
+     - 2% in all, 1.2% of it in the M8 and M9 mesh
+     - 1.164% and 1.326% with the Liberty load
+     - within the budget at more than twice the planned load
 
 Verification
 ------------

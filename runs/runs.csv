@@ -58,3 +58,8 @@ pilot_a_grt,"uncommitted flow (clock routing alpha 0.8), closing_cts",global rou
 synth_nordff,"ddff465 RTL without the tracker and APB fixes, keep and -nordff",synthesis and sign-off rtl,,,,,,17927,"55027 cells; sign-off rtl PASS 7 of 7 (423 s), crossings PASS 8 of 8; a flat sweep before keep passed rtl but renamed 1,200 registers and failed crossings"
 closing2_start,"47bc1aa, make signoff from an empty build",global route (stopped),8.5,0,9.4,0,not routed,20741,"clk flops 267.0 to 380.6 ps on global-route parasitics; clknet_3_0_0_clk_root 643 ps slew at its far loads; stopped for the split of wide tree nets"
 pilot_b,"uncommitted flow (wide tree nets split), closing2 stitched database",clock tree and global route,21.2,0,3.8,0,not routed,,"47 buffer copies; clk flops 265.1 to 344.2 ps at SS on global-route parasitics, worst clock-pin slew 116.9 ps; 7151 hold buffers at the tree stage (5.1%)"
+closing2_cts,"5d79f77, closing2 placement",clock tree and repair,20.6,0,9.0,not routed,not routed,,"flops 254.8 to 308.8 ps; 957 gate copies, 47 buffer copies on wide tree nets, 70 pads; 7151 hold buffers (5.1%), SLVT 11.4%; 283 s"
+closing2_grt,"5d79f77, closing2_cts",global route and repair,21.2,0,3.8,0,not routed,20821,"clk flops 263.9 to 344.8 ps on global-route parasitics; 467 more hold buffers; 580 s"
+closing2_route,"5d79f77, closing2_grt",detailed route,-20.8,-92.9,1.7,0,0,,"extracted; 72 min, 34.0 GB; 31289 markers in the first pass to 0; clk flops 250.1 to 327.8 ps"
+closing2_eco,"5d79f77, closing2_route",ECO,8.7,0,1.7,0,0,,"70 cells to SLVT for setup, 11 slow-net drivers to SLVT, no delay cell; 362 s"
+closing2,"5d79f77 flow, make signoff from an empty build",sign-off,8.7,0,1.4,0,0,10270,"SIGNOFF FAIL: 25 passed; gatesim, clocks, electrical failed only on stale pending rows; rtl open on u_regs.req_strb; clk flops 250.1 to 327.8 ps (77.7 ps); port registers 41.1 ps; hold buffers 5.41%, SLVT 11.4%, utilization 53.8%; scan shift 32 of 32; 11809 s"

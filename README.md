@@ -12,44 +12,56 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of the closing run (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: not signed off.** The closing run is one `make signoff` from an empty build in a fresh
-clone (started on commit f61a52c, flow inputs unchanged to the current commit; `runs/closing_run.rst`
-gives its fast-forwards). It gives SIGNOFF FAIL with 24 checks passed and five failed: `gatesim`,
-`rtl`, `structure`, `clocks` and `electrical`. Setup (+7.3 ps at SS) and hold (+0.8 ps at FF) are
-met in both modes, and scan shift passes. The `structure` failure was a stale list of allowed
-findings, fixed in commit 6cf6b9e (`structure` alone then passes, 7 of 7, on the same build). Every other miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The closing run `closing2` is one `make signoff` from an empty build
+in a fresh clone of commit 5d79f77 (`runs/closing_run.rst`). Every target below is met. Sign-off
+gives SIGNOFF FAIL with 25 checks passed: `gatesim`, `clocks` and `electrical` failed only on
+stale rows of `signoff/pending` (sign-off fails a row under which nothing fails), and `rtl`
+stays open on one register, `u_regs.req_strb`, whose never-read bit 2 sign-off's reading of the
+RTL removes while synthesis keeps it. A release run on the same database with those rows removed
+(`signoff run --release`, commit 5387106) had not ended when these figures were committed.
 
 ## Targets and results
 
-Figures come from the closing run (sign-off, `make measure`, `make scan_test`) unless a row names
-another run.
+Figures come from the closing run `closing2` (sign-off, `make measure`, `make scan_test`) unless
+a row names another run. Times are at SS or FF with extracted parasitics and 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| synthesized cells | planned 50,000 (estimate), ceiling 100,000 | 53,896 with 19 macros; 11,940 flops | closing |
-| cell and macro area | | 17,845 um2 at synthesis (macros 10,391 um2); 10,274 um2 of cells routed | closing |
-| outline | 3:2, taller than wide, fixed at RTL freeze from 50% | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 49.0% at floorplan, 53.8% routed | closing |
-| setup, both modes, SS, extracted | 0 | +7.3 ps | closing |
-| hold, both modes, FF, extracted | 0 | +0.8 ps | closing |
-| insertion delay at flop and SRAM clock pins, SS | 350 ps | 404.7 ps (miss) | closing |
-| flop skew | 80 ps | 143.5 ps (miss) | closing |
-| port registers within the port skew of the mean | 45.45 ps | 244 of 5,259 over, worst 93.6 ps (miss) | closing |
-| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 34.1 ps ahead to 65.0 ps behind; every SRAM path met (worst +12.2 ps setup, +4.0 ps hold) | closing |
-| slew at every pin | 0.32 ns | 6 clock pins over, worst 0.372 ns at SS (miss) | closing |
-| hold buffers | under 10% of cell area | 6.86% (9,666 buffers; 8.20% in `final_6b`) | closing |
-| SLVT | at most 35% of cells | 12.3% | closing |
-| static IR drop per rail, bump feed points | 2% | passed (`ir`) | closing |
-| power at TT, workload run | 65 to 75 mW (plan estimate) | 171.4 mW, most of it in the SRAM macros' own Liberty | closing |
-| scan shift, 16 chains | flush and load pass | 32 of 32 on the final netlist | closing |
-| inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | closing |
-| 256-byte writes per 1000 cycles | at least 250 | 250 | closing |
-| clean posted-write latency | at most 10 cycles | 8 | closing |
-| coverage of the RTL | 90% of lines and branches | 99.25% lines, 98.95% branches | CI of bbd71ed |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | CI of bbd71ed |
-| corridor tracks at the worst cut | fit | inbound 711 of 1,020, outbound 811 of 1,026 | place_7 floorplan |
+| setup, `func` and `shift`, SS | 0 | +8.7 ps and +127.6 ps | closing2 |
+| hold, `func` and `shift`, FF | 0 | +1.4 ps in both | closing2 |
+| insertion delay at every flop, SS | 350 ps | 327.8 ps (u_tracker.g_bank[1] marked bits), mean 281.0 ps | closing2 |
+| insertion delay at every SRAM clock pin, SS | 350 ps | 324.2 ps (224.6 ps at the earliest) | closing2 |
+| flop skew, SS | 80 ps | 77.7 ps | closing2 |
+| port registers about the mean (sign-off `clocks`) | 45.45 ps | 41.1 ps at SS, 34.2 ps at FF (5,264 registers) | closing2 |
+| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 41.5 ps | closing2 |
+| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 51 ps ahead to 42 ps behind; every SRAM path meets (worst +8.8 ps setup at SS, +4.8 ps hold at FF) | closing2 |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner | closing2 |
+| hold buffers | under 10% of cell area | 5.41% (7,617 buffers) | closing2 |
+| SLVT | at most 35% of cells | 11.4% (8,087 of 71,125 cells) | closing2 |
+| static IR drop, bump feed points | 2% per rail | VDD 1.164% (8.15 mV), VSS 1.326% (9.28 mV) | closing2 |
+| power at TT, workload run | plan estimate 65 to 75 mW | 171.7 mW by Liberty, 142.7 mW of it in the macros' own single-corner Liberty (an estimate); 67.9 mW with the specification's macro loads | closing2 |
+| inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | closing2 |
+| 256-byte writes per 1000 cycles | at least 250 | 250 | closing2 |
+| clean posted-write latency | at most 10 cycles | 8 | closing2 |
+| synthesized cells | planned 50,000 (estimate) | 55,236 with 19 macros, 11,938 registers | closing2 |
+| outline | 3:2, taller than wide, fixed at RTL freeze | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 53.8% of the core routed | closing2 |
+| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | closing2 |
+| coverage of the RTL | 90% of lines and branches | 99.25% of lines, 98.95% of branches | closing2 |
+| mutants | 26 of 30, 14 of 20 in control | all caught, all in control | closing2 |
+| DRC, LVS | no class beyond a stock block's | passed | closing2 |
 
 The SRAM views are single-corner, so every figure that depends on SRAM timing or power is an
 estimate.
+
+## Release 1.0
+
+Release 1.0 is the closing run's database, its views (`views/`, and in the build the GDS, netlist,
+chain table, SPEF and SDC) and this repository at commit 5387106, the commit that the release run
+judges. The design is not signed off: `rtl` is open on one register, and sign-off's release bars
+allow nothing open, so the release run cannot pass. The views are complete and come from the
+closing database, and `doc/integration.rst` gives the integrator what they need. A clean
+`make signoff` of 5387106 repeats the closing run's stages exactly (the flow is deterministic with
+its pinned thread counts, as the repeated tree and global-route stages of this run show).
 
 ## RTL freeze
 
@@ -59,46 +71,49 @@ in run `final_4` (`runs/first_route.rst`). At 50% starting utilization as a 3:2 
 than wide the synthesized area gave a core of 160.00 x 241.92 um and a die of
 164.322 x 246.240 um, which the locked limits now hold.
 
-Three changes came after the freeze, each with its reason in a failing check or an open review
-row (commit 14d948f): `apb_pready` and `apb_pslverr` are gated with the synchronized `presetn`
-(sign-off's gate-level simulation, review D9); `e_hreq_ready` stays low for one host timeout
-after every core reset (review S6); and a completer abort carries the Byte Count of the whole
-read (review D5). Synthesis now keeps every register (`flow/synth_keep.tcl`), because register
-merging had hidden 48 RTL registers from sign-off's RTL comparison (`runs/rtl_check.rst`). The
-netlist then has 11,940 flops.
+Six changes came after the freeze, each with its reason in a failing check or a review row and
+a bench case that fails before it:
+
+| change | reason | commit |
+|---|---|---|
+| `apb_pready` and `apb_pslverr` gated with the synchronized `presetn` | sign-off's gate-level simulation, review D9 | 14d948f |
+| `e_hreq_ready` low for one host timeout after every core reset | review S6 | 14d948f |
+| a completer abort carries the Byte Count of the whole read | review D5 | 14d948f |
+| a host request offered to a stalled `w_out` is withdrawn once its port is contained | sign-off's gate-level simulation from the all-ones start | ddff465 |
+| `w_in_ready`, `e_cpl_ready` and `e_hreq_ready` gated with the synchronized core reset | review D10 | ddff465 |
+| no APB request for an access that begins while the APB side sees the core in reset | review D11 | ddff465 |
+
+Synthesis keeps every register (`flow/synth_keep.tcl`) and runs with `-nordff`, because register
+merging and a read-port copy of a kept register hid RTL registers from sign-off's RTL comparison
+(`runs/rtl_check.rst`).
 
 ## What is closed and what is open
 
 Closed:
 
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
-- full-size RTL with all 19 macros and the three changes since the freeze (APB reset, review
-  rows S6 and D5); a bench whose twelve runs pass (16 of 16 items), 99.25% line and 98.95%
-  branch coverage, every mutant caught (30 of 30, 20 of 20 in control);
-- constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views (`views/`,
-  from the closing run): placement with a planned scan-enable tree, scan stitching (16 chains,
-  ordered by clock leaf), an SLVT clock tree, global and detailed routing (0 markers), a
-  threshold-voltage ECO on the routed database that also swaps launching scan flops for hold,
-  fill and GDS;
-- in the closing run: lock, rebuilt, size, crossings, design, equiv, placement, grid, lvs,
-  parasitics, slack, corners, bench, coverage, macros, drc, exceptions, constrained, sdc,
-  mutants, routing, power, ir and goals; setup and hold are met in both modes, scan-enable slew
-  is met, and hold buffers fell from 8.20% to 6.86% of cell area.
+- full-size RTL with all 19 macros and the six changes since the freeze; a bench whose twelve runs
+  pass from every start on the RTL and on both netlists, 99.25% line and 98.95% branch coverage,
+  every mutant caught;
+- constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
+  a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
+  tree whose wide nets above the leaves are split at their branch points, clock nets routed close
+  to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
+  routed database, fill and GDS;
+- in the closing run every target above, and every sign-off check but `rtl`;
+- the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
+  and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
+  the resolved SDC of both modes; integration notes in `doc/integration.rst`.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- the clock tree: one net above the leaves, `clknet_3_0_0_clk_root`, spreads 14 leaf buffers over
-  90 x 65 um, and once routed its far end sees 0.37 ns of slew. The `w_out` register behind it
-  comes 94 ps after the mean, which fails `clocks` (port skew), `electrical` (slew) and the
-  insertion (404.7 ps) and skew (143.5 ps) limits. The tree stage estimated this net well within
-  its limits (`runs/closing_run.rst`); the cure is a span limit on the builder's upper levels;
-- `rtl`: synthesis now keeps every register, so that no two merge, and so keeps dead registers
-  too (the APB write-data bits 30 to 16), which sign-off's reading of the RTL removes; 1,678
-  registers then lose their partners. The frozen RTL with the same setting passed (`runs/rtl_check.rst`);
-- `gatesim`: from the all-ones start, one random run emits a host request on `w_out` that the bench
-  never saw accepted, 4,000 cycles after the new `e_hreq_ready` wait ends; not yet diagnosed;
-- a possible window after `rst_n` rises in which the APB side still answers with `apb_pslverr`
-  while the core may already take the access (found by reading the RTL, not simulated);
+- `rtl` (in `signoff/pending`): one register, `u_regs.req_strb`, differs from the RTL in the
+  final netlist; the synthesized netlist alone passed;
+- so the design is not signed off, and no release verdict is recorded yet;
+- weaknesses that the interface specification states as the block's behaviour, found by
+  simulation and reading: an extra completion after the last one of a host entry can answer the
+  next request on that entry for the same port; a software trigger of a contained port while its
+  release waits is ignored; adjacent RAS pulses merge, so the RAS controller must count cycles;
 - `TRACKER_ENTRIES` stays at 512, 14% over the cell estimate (`runs/synthesis_size.rst`).
 
 ## Building and checking
