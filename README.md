@@ -108,7 +108,10 @@ Closed:
 Open:
 
 - `rtl` (in `signoff/pending`): one register, `u_regs.req_strb`, differs from the RTL in the
-  final netlist; the synthesized netlist alone passed;
+  final netlist; the synthesized netlist alone passed. Its bit 2 is never read, and with every
+  register kept, 17 such flops stay in the netlist (`u_regs.u_slave.req_wdata[30:16]`,
+  `req_strb[2]`, `u_tracker.u_look.q[27]`) and are joined into the scan chains. They serve no
+  function, so the cure is to remove them in the RTL or in synthesis, followed by a new closing run;
 - so the design is not signed off, and no release verdict is recorded yet;
 - weaknesses that the interface specification states as the block's behaviour, found by
   simulation and reading: an extra completion after the last one of a host entry can answer the
