@@ -29,7 +29,7 @@ a row names another run. Times are at SS or FF with extracted parasitics and 5% 
 |---|---|---|---|
 | setup, `func` and `shift`, SS | 0 | +8.7 ps and +127.6 ps | closing2 |
 | hold, `func` and `shift`, FF | 0 | +1.4 ps in both | closing2 |
-| insertion delay at every flop, SS | 350 ps | 327.8 ps (u_tracker.g_bank[1] marked bits), mean 281.0 ps | closing2 |
+| insertion delay at every flop, SS | 350 ps | 327.8 ps (the marked bits of tracker bank 1), mean 281.0 ps | closing2 |
 | insertion delay at every SRAM clock pin, SS | 350 ps | 324.2 ps (224.6 ps at the earliest) | closing2 |
 | flop skew, SS | 80 ps | 77.7 ps | closing2 |
 | port registers about the mean (sign-off `clocks`) | 45.45 ps | 41.1 ps at SS, 34.2 ps at FF (5,264 registers) | closing2 |
@@ -59,9 +59,10 @@ Release 1.0 is the closing run's database, its views (`views/`, and in the build
 chain table, SPEF and SDC) and this repository at commit 5387106, the commit that the release run
 judges. The design is not signed off: `rtl` is open on one register, and sign-off's release bars
 allow nothing open, so the release run cannot pass. The views are complete and come from the
-closing database, and `doc/integration.rst` gives the integrator what they need. A clean
-`make signoff` of 5387106 repeats the closing run's stages exactly (the flow is deterministic with
-its pinned thread counts, as the repeated tree and global-route stages of this run show).
+closing database, and `doc/integration.rst` gives the integrator what they need. The flow inputs of
+5387106 are those of 5d79f77, from which the closing run was built. The flow repeats itself with its
+pinned thread counts (the closing run's tree and global-route stages gave exactly the figures of
+run `pilot_b` and of the stopped second start), but no second full run of 5387106 was made.
 
 ## RTL freeze
 
