@@ -137,3 +137,23 @@ Both checks ran on the synthesized netlist linked into a database on its own, wi
 configuration. The RTL of that run had the ready-pin gating of review D10 but not the tracker and
 APB fixes that landed with it. ``rtl`` notes 34 of 40,518 compare points (ECRC block registers)
 resting on 20,000 random cycles.
+
+Closing run: one register left
+------------------------------
+
+In the closing run (``closing2``) the final netlist has one register whose next state differs from
+the RTL, and 17 registers without a partner, which the check only notes::
+
+    fail registers: 1 of 11923 registers' next states differ from the RTL: u_regs.req_strb
+    only in the final netlist: u_regs.u_slave.req_wdata[16] ... req_wdata[30], u_tracker.u_look.q[27]
+
+All of them are flops that nothing reads: the register core uses ``req_strb[0]``, ``[1]`` and
+``[3]`` and ``req_wdata[15:0]`` and ``[31]``, and ``u_look.q[27]`` is a constant. Sign-off's reading
+of the RTL removes them. Synthesis keeps them, because every register carries ``keep``, and the
+scan chains then join their outputs, so in the final netlist they have loads. In the final netlist
+the four ``req_strb`` flops have the same data logic (``apb_pstrb`` behind the APB reset) and the
+same gate enable on two copies of the hold gate, so the difference must come from how the check
+pairs a register whose bit 2 exists on one side only. That pairing was not looked into, and the
+synthesized netlist, where the dead flops have no load, passed. The flops serve no function, so
+the fix is to stop registering those bits in the RTL, or to remove registers without loads in
+synthesis after flattening without renaming the others, followed by a new closing run.
