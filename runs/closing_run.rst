@@ -158,5 +158,15 @@ limit. Against the first closing run (``runs/closing_run_1.rst``):
 Release run
 -----------
 
-``signoff run signoff/waterbuck_dpc.toml --release`` was started at 17:17 on the same database,
-with the pending list of 5387106. It had not ended when this record was written.
+``signoff run signoff/waterbuck_dpc.toml --release`` on the same database, with the pending list of
+5387106, started at 17:17 and took 4,900 s or so::
+
+    FAIL  rtl          fail registers: 1 of 11923 registers' next states differ from the RTL: u_regs.req_strb
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF FAIL waterbuck_dpc (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+
+With the stale rows gone, every check but ``rtl`` passes, and the release bars count the open
+``rtl`` item as a failure.

@@ -63,3 +63,4 @@ closing2_grt,"5d79f77, closing2_cts",global route and repair,21.2,0,3.8,0,not ro
 closing2_route,"5d79f77, closing2_grt",detailed route,-20.8,-92.9,1.7,0,0,,"extracted; 72 min, 34.0 GB; 31289 markers in the first pass to 0; clk flops 250.1 to 327.8 ps"
 closing2_eco,"5d79f77, closing2_route",ECO,8.7,0,1.7,0,0,,"70 cells to SLVT for setup, 11 slow-net drivers to SLVT, no delay cell; 362 s"
 closing2,"5d79f77 flow, make signoff from an empty build",sign-off,8.7,0,1.4,0,0,10270,"SIGNOFF FAIL: 25 passed; gatesim, clocks, electrical failed only on stale pending rows; rtl open on u_regs.req_strb; clk flops 250.1 to 327.8 ps (77.7 ps); port registers 41.1 ps; hold buffers 5.41%, SLVT 11.4%, utilization 53.8%; scan shift 32 of 32; 11809 s"
+release_1.0,"5387106, closing2 database",sign-off --release,8.7,0,1.4,0,0,10270,"SIGNOFF FAIL: 29 passed, rtl failed (u_regs.req_strb); clocks, electrical and gatesim pass with the stale pending rows removed"

@@ -17,8 +17,9 @@ in a fresh clone of commit 5d79f77 (`runs/closing_run.rst`). Every target below 
 gives SIGNOFF FAIL with 25 checks passed: `gatesim`, `clocks` and `electrical` failed only on
 stale rows of `signoff/pending` (sign-off fails a row under which nothing fails), and `rtl`
 stays open on one register, `u_regs.req_strb`, whose never-read bit 2 sign-off's reading of the
-RTL removes while synthesis keeps it. A release run on the same database with those rows removed
-(`signoff run --release`, commit 5387106) had not ended when these figures were committed.
+RTL removes while synthesis keeps it. The release run on the same database with those rows removed
+(`signoff run --release`, commit 5387106) gives SIGNOFF FAIL with 29 checks passed and only `rtl`
+failed.
 
 ## Targets and results
 
@@ -57,8 +58,8 @@ estimate.
 
 Release 1.0 is the closing run's database, its views (`views/`, and in the build the GDS, netlist,
 chain table, SPEF and SDC) and this repository at commit 5387106, the commit that the release run
-judges. The design is not signed off: `rtl` is open on one register, and sign-off's release bars
-allow nothing open, so the release run cannot pass. The views are complete and come from the
+judges, and its verdict is SIGNOFF FAIL (29 passed, `rtl` failed; `runs/closing_run.rst`). The
+design is not signed off: `rtl` is open on one register, and the release bars allow nothing open. The views are complete and come from the
 closing database, and `doc/integration.rst` gives the integrator what they need. The flow inputs of
 5387106 are those of 5d79f77, from which the closing run was built. The flow repeats itself with its
 pinned thread counts (the closing run's tree and global-route stages gave exactly the figures of
@@ -113,7 +114,7 @@ Open:
   register kept, 17 such flops stay in the netlist (`u_regs.u_slave.req_wdata[30:16]`,
   `req_strb[2]`, `u_tracker.u_look.q[27]`) and are joined into the scan chains. They serve no
   function, so the cure is to remove them in the RTL or in synthesis, followed by a new closing run;
-- so the design is not signed off, and no release verdict is recorded yet;
+- so the design is not signed off: the release run gives SIGNOFF FAIL on `rtl` alone;
 - weaknesses that the interface specification states as the block's behaviour, found by
   simulation and reading: an extra completion after the last one of a host entry can answer the
   next request on that entry for the same port; a software trigger of a contained port while its
