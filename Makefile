@@ -17,7 +17,7 @@ help:
 	@echo "make flow-place  synthesis, floorplan, grid, taps, scan flops and placement"
 	@echo "make views       every stage to GDS and the hand-off views"
 	@echo "make signoff     every stage to GDS, the full sign-off and the project's own measurements"
-	@echo "make release     every stage to GDS and sign-off's release bars"
+	@echo "make release     every stage to GDS, sign-off under the release bars and the project's own measurements"
 
 include flow/flow.mk
 -include flow/post.mk
@@ -81,7 +81,11 @@ signoff: views bumps
 
 # Release bars on the built design: nothing may stand open
 release: views bumps
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --record --out $(SIGNOFF_OUT)/release || status=1; \
+	$(MAKE) scan_test || status=1; \
+	$(MAKE) measure || status=1; \
+	exit $$status
 
 # The checks on the RTL and the flow to placement share no file, so they run
 # side by side.

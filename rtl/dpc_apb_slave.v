@@ -13,8 +13,11 @@ module dpc_apb_slave (
     input  wire        apb_psel,
     input  wire        apb_penable,
     input  wire        apb_pwrite,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // pwdata[30:16] and pstrb[2] carry no register field and are not held.
     input  wire [31:0] apb_pwdata,
     input  wire [3:0]  apb_pstrb,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [31:0] apb_prdata,
     output reg         apb_pready,
     output reg         apb_pslverr,
@@ -22,8 +25,10 @@ module dpc_apb_slave (
     output reg         req,
     output reg  [11:0] req_addr,
     output reg         req_write,
-    output reg  [31:0] req_wdata,
-    output reg  [3:0]  req_strb,
+    // Only the write-data and strobe bits that the register core reads are held:
+    // req_wdata = {pwdata[31], pwdata[15:0]} and req_strb = {pstrb[3], pstrb[1:0]}.
+    output reg  [16:0] req_wdata,
+    output reg  [2:0]  req_strb,
     input  wire        ack,
     input  wire [31:0] ack_rdata,
     input  wire        ack_error
@@ -52,7 +57,8 @@ module dpc_apb_slave (
     end
 
     // Held request. The master keeps address and data stable until pready, so we capture them
-    // in every idle cycle. An APB reset leaves them alone while the request is still raised,
+    // in every idle cycle. No register has a field in pwdata[30:16], so those bits and pstrb[2]
+    // are not held. An APB reset leaves them alone while the request is still raised,
     // because the core side may be sampling them in that cycle.
     wire hold_load = (state == IDLE) | (!pclk_rst_n & !req);
 
@@ -67,13 +73,13 @@ module dpc_apb_slave (
         if (!pclk_rst_n) begin
             req_addr  <= 12'd0;
             req_write <= 1'b0;
-            req_wdata <= 32'd0;
-            req_strb  <= 4'd0;
+            req_wdata <= 17'd0;
+            req_strb  <= 3'd0;
         end else begin
             req_addr  <= apb_paddr;
             req_write <= apb_pwrite;
-            req_wdata <= apb_pwdata;
-            req_strb  <= apb_pstrb;
+            req_wdata <= {apb_pwdata[31], apb_pwdata[15:0]};
+            req_strb  <= {apb_pstrb[3], apb_pstrb[1:0]};
         end
     end
 

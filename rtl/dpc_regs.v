@@ -71,8 +71,8 @@ module dpc_regs (
     wire        req;
     wire [11:0] req_addr;
     wire        req_write;
-    wire [31:0] req_wdata;
-    wire [3:0]  req_strb;
+    wire [16:0] req_wdata;
+    wire [2:0]  req_strb;
     wire        req_sync;
     wire        ack;
     wire [31:0] ack_rdata;
@@ -134,8 +134,8 @@ module dpc_regs (
         .req_sync             (req_sync),
         .req_addr             (req_addr),
         .req_write            (req_write),
-        .req_wdata            (req_wdata),
-        .req_strb             (req_strb),
+        .req_wdata            ({req_wdata[16], 15'd0, req_wdata[15:0]}),
+        .req_strb             ({req_strb[2], 1'b0, req_strb[1:0]}),
         .ack                  (ack),
         .ack_rdata            (ack_rdata),
         .ack_error            (ack_error),

@@ -197,16 +197,18 @@ module dpc_tracker #(
     reg  [3:0]  cpl_full;
     reg         look_fresh;
 
+    // The function number extends the tag only with 11-bit tags; otherwise it is not held.
+    localparam  LOOK_BITS     = (TAG_BITS > 10) ? 50 : 49;
     wire [49:0] look_q;
-    wire        look_valid    = look_fresh && look_q[49];
-    wire        look_sop      = look_q[48];
-    wire [1:0]  look_port     = look_q[47:46];
-    wire [2:0]  look_fmt      = look_q[45:43];
-    wire [4:0]  look_type     = look_q[42:38];
-    wire        look_t9       = look_q[37];
-    wire        look_t8       = look_q[36];
-    wire [7:0]  look_tag      = look_q[35:28];
-    wire        look_function = look_q[27];
+    wire        look_function = look_q[49];
+    wire        look_valid    = look_fresh && look_q[48];
+    wire        look_sop      = look_q[47];
+    wire [1:0]  look_port     = look_q[46:45];
+    wire [2:0]  look_fmt      = look_q[44:42];
+    wire [4:0]  look_type     = look_q[41:37];
+    wire        look_t9       = look_q[36];
+    wire        look_t8       = look_q[35];
+    wire [7:0]  look_tag      = look_q[34:27];
     wire [2:0]  look_status   = look_q[26:24];
     wire [11:0] look_bc       = look_q[23:12];
     wire [9:0]  look_len      = look_q[11:2];
@@ -214,19 +216,29 @@ module dpc_tracker #(
 
     wire [1:0]  cpl_capture_slot = look_valid ? cpl_base + 2'd1 : cpl_base;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [49:0] look_d = {e_cpl_hdr[80], e_cpl_valid, e_cpl_sop, e_cpl_port, e_cpl_hdr[31:23],
+                          e_cpl_hdr[19], e_cpl_hdr[79:72], e_cpl_hdr[47:45], e_cpl_hdr[43:32],
+                          e_cpl_hdr[9:0], e_cpl_hdr[65:64]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     dpc_trk_gated_reg #(
-        .WIDTH(50),
+        .WIDTH(LOOK_BITS),
         .RESET(0)
     ) u_look (
         .clk    (clk),
         .rst_n  (rst_n),
         .scan_en(scan_en),
         .load   (e_cpl_ready),
-        .d      ({e_cpl_valid, e_cpl_sop, e_cpl_port, e_cpl_hdr[31:23], e_cpl_hdr[19],
-                  e_cpl_hdr[79:72], e_cpl_hdr[80], e_cpl_hdr[47:45], e_cpl_hdr[43:32], e_cpl_hdr[9:0],
-                  e_cpl_hdr[65:64]}),
-        .q      (look_q)
+        .d      (look_d[LOOK_BITS-1:0]),
+        .q      (look_q[LOOK_BITS-1:0])
     );
+
+    generate
+        if (LOOK_BITS < 50) begin : g_no_function
+            assign look_q[49] = 1'b0;
+        end
+    endgenerate
 
     wire [4*SLOT_BITS-1:0] cpl_slot_q;
 
