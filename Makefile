@@ -17,7 +17,7 @@ help:
 	@echo "make flow-place  synthesis, floorplan, grid, taps, scan flops and placement"
 	@echo "make views       every stage to GDS and the hand-off views"
 	@echo "make signoff     every stage to GDS, the full sign-off and the project's own measurements"
-	@echo "make release     every stage to GDS, sign-off under the release bars and the project's own measurements"
+	@echo "make release     every stage to GDS and sign-off's release bars"
 
 include flow/flow.mk
 -include flow/post.mk
@@ -79,13 +79,10 @@ signoff: views bumps
 	$(MAKE) measure || status=1; \
 	exit $$status
 
-# Release bars on the built design: nothing may stand open
+# Release bars on the built design: nothing may stand open. The release run
+# compares its figures with runs/signoff.csv, which `make signoff` records.
 release: views bumps
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --record --out $(SIGNOFF_OUT)/release || status=1; \
-	$(MAKE) scan_test || status=1; \
-	$(MAKE) measure || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 # The checks on the RTL and the flow to placement share no file, so they run
 # side by side.
