@@ -101,6 +101,14 @@ names = ["e_scpl_hdr[0]", "e_scpl_hdr[1]", "e_scpl_hdr[2]", "e_scpl_hdr[3]", "e_
     "e_scpl_hdr[124]", "e_scpl_hdr[125]", "e_scpl_hdr[126]", "e_scpl_hdr[127]"]
 reason = "constant fields of the completer-abort header (Fmt, Type, Length, completer ID, status, BCM, dword 3)"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+    "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+    "apb_pstrb[2]"]
+reason = "no register has a field in bits 30:16 of a word, so these write-data bits and the strobe of byte 2 are not held"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
