@@ -64,3 +64,9 @@ closing2_route,"5d79f77, closing2_grt",detailed route,-20.8,-92.9,1.7,0,0,,"extr
 closing2_eco,"5d79f77, closing2_route",ECO,8.7,0,1.7,0,0,,"70 cells to SLVT for setup, 11 slow-net drivers to SLVT, no delay cell; 362 s"
 closing2,"5d79f77 flow, make signoff from an empty build",sign-off,8.7,0,1.4,0,0,10270,"SIGNOFF FAIL: 25 passed; gatesim, clocks, electrical failed only on stale pending rows; rtl open on u_regs.req_strb; clk flops 250.1 to 327.8 ps (77.7 ps); port registers 41.1 ps; hold buffers 5.41%, SLVT 11.4%, utilization 53.8%; scan shift 32 of 32; 11809 s"
 release_1.0,"5387106, closing2 database",sign-off --release,8.7,0,1.4,0,0,10270,"SIGNOFF FAIL: 29 passed, rtl failed (u_regs.req_strb); clocks, electrical and gatesim pass with the stale pending rows removed"
+closing3_rtl,"9dfbc34, closing3 scan-stitched database",sign-off rtl (scratch configuration),,,,,,,"rtl PASS 7 of 7 (500 s) with the chains joined; 11,921 registers, 17 never-read flops fewer"
+closing3_cts,"9dfbc34, closing3 placement",clock tree and repair,20.8,0,9.7,not routed,not routed,10178,"flops 255.2 to 319.1 ps (estimates); 1008 gate clones, 56 buffer copies on wide tree nets, 116 pads; 6617 hold buffers (4.7%), SLVT 11.8%; 233 s"
+closing3_grt,"9dfbc34, closing3_cts",global route and repair,12.2,0,8.8,0,not routed,,"clk flops 246.1 to 324.1 ps on global-route parasitics; 858 more hold buffers; 636 s"
+closing3_route,"9dfbc34, closing3_grt",detailed route,-27.1,-429.8,5.4,0,0,,"extracted; 4224 s, 33.7 GB; 32032 markers in the first pass to 0"
+closing3_eco,"9dfbc34, closing3_route",ECO,0.3,0,5.4,0,0,,"110 cells to SLVT for setup, 9 slow-net drivers to SLVT, no delay cell; 345 s"
+closing3,"283c429 (flow inputs of 9dfbc34), make signoff from an empty build",sign-off,0.3,0,5.4,0,0,10312,"SIGNOFF PASS: 29 passed, not applicable frozen, antenna, levels, faults, record; flow repeated the earlier build of 9dfbc34 exactly at every stage; detailed route 7344 s, sign-off 7534 s on this machine"
