@@ -10,8 +10,8 @@ reset and scan pins on the south edge.
 
 Ports and registers are specified in the interface specification. These notes give what chip
 integration must provide and what it can rely on. The layout, timing and test figures come from
-the second closing run (``closing2``), a full build of commit 5d79f77 whose routed database wrote
-the views in ``views/``. The points that are still open for integration are listed at the end.
+the closing run (``closing3``), a full build of commit 283c429 (the RTL and flow of 9dfbc34) whose
+routed database wrote the views in ``views/``. The points that are still open for integration are listed at the end.
 
 Outline and placement
 ---------------------
@@ -268,7 +268,7 @@ Timing models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views/waterbuck_dpc_slow.lib`` (SS, 0.63 V, 100 C) and ``views/waterbuck_dpc_fast.lib`` (FF,
-0.77 V, 0 C) are models of the routed block of ``closing2`` with its extracted parasitics. Both
+0.77 V, 0 C) are models of the routed block of ``closing3`` with its extracted parasitics. Both
 define the cell ``waterbuck_dpc``. They are meant to be used this way:
 
 - One corner per timing session. The slow model goes into the setup session and the fast model
@@ -277,17 +277,18 @@ define the cell ``waterbuck_dpc``. They are meant to be used this way:
   read alone.
 - The arcs count no driving cell. The models were written with the outside drivers of the
   constraints held back, so the chip's own drivers and nets are timed by the chip's analysis. The
-  input capacitance of each pin is in the model. The largest are on the east edge (at SS up to
-  9.7 fF on ``e_req_ready``, 9.5 fF on ``e_cpl_hdr`` bits and 9.4 fF on ``e_cpl_data`` bits), and
-  the fabric agent's drivers must be sized for them.
+  input capacitance of each pin is in the model. Among the signal pins the largest at SS is
+  25.2 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. On the east
+  edge the largest at SS are 12.9 fF on ``e_req_ready``, up to 9.1 fF on ``e_cpl_hdr`` bits and
+  7.8 fF on ``e_scpl_ready``, and the fabric agent's drivers must be sized for them.
 - The block's clock tree is inside the model. Every arc is referenced to the ``clk`` or ``pclk``
   pin and includes the insertion delay from the pin to the register, with no source latency. The
   chip's analysis propagates its own tree up to the pin and must not add the block's insertion
-  again. The models record the tree as a clock path from the pin of 189.5 to 322.2 ps at SS and
-  151.3 to 251.1 ps at FF for ``clk``, and 65.5 to 84.9 ps at SS and 46.8 to 55.7 ps at FF for
+  again. The models record the tree as a clock path from the pin of 187.4 to 306.3 ps at SS and
+  144.6 to 240.4 ps at FF for ``clk``, and 64.8 to 87.5 ps at SS and 45.9 to 58.1 ps at FF for
   ``pclk``.
 
-The worst constraints and delays of the ``closing2`` models, with the outside loads of the budgets:
+The worst constraints and delays of the ``closing3`` models, with the outside loads of the budgets:
 
 .. list-table::
    :header-rows: 1
@@ -297,46 +298,46 @@ The worst constraints and delays of the ``closing2`` models, with the outside lo
      - FF (ps)
      - Worst pin
    * - setup of ``w_out_ready``
-     - 182.5
-     - 109.3
+     - 143.3
+     - 86.4
      -
    * - setup of the other ``w_*`` inputs
-     - -14.6
-     - -76.9
-     - ``w_in_data[223]`` (SS), ``w_in_data[104]`` (FF)
+     - 20.9
+     - -63.4
+     - ``w_in_data[89]``
    * - setup of ``e_req_ready``
-     - 71.8
-     - 27.4
+     - 65.5
+     - 25.5
      -
    * - setup of the other ``e_*`` inputs
-     - -26.0
-     - -66.3
-     - ``e_scpl_ready``
+     - 17.6
+     - -55.9
+     - ``e_cpl_eop`` (SS), ``e_cpl_hdr[76]`` (FF)
    * - hold of a ``clk`` input
-     - 185.5
-     - 161.7
-     - ``e_cpl_data[37]``
+     - 173.5
+     - 145.3
+     - ``w_in_port[1]``
    * - clock to a ``w_*`` output, 4 fF
-     - 356.3 to 563.4
-     - 248.7 to 364.2
-     - ``w_out_valid`` (SS), ``w_out_hdr[60]`` (FF)
+     - 339.1 to 586.5
+     - 230.8 to 356.2
+     - ``w_in_ready``
    * - clock to an ``e_*`` output, 10 fF
-     - 366.3 to 580.6
-     - 245.0 to 405.4
-     - ``e_req_data[232]`` (SS), ``e_req_data[221]`` (FF)
+     - 341.0 to 588.5
+     - 223.6 to 403.1
+     - ``e_req_data[45]`` (SS), ``e_req_data[125]`` (FF)
    * - clock to a ``ras_*`` output, 10 fF
-     - 369.6 to 500.7
-     - 243.2 to 321.6
-     - ``ras_contained[1]``
+     - 385.7 to 556.4
+     - 240.8 to 331.6
+     - ``ras_contained[3]``
    * - clock to an ``apb_*`` output, 10 fF
-     - 198.4 to 363.8
-     - 115.4 to 194.9
+     - 193.3 to 364.0
+     - 113.1 to 197.0
      - ``apb_pslverr``
 
 Clock insertion that the neighbours must match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock summaries of ``closing2`` (``views/waterbuck_dpc_slow_clocks.txt`` and
+The clock summaries of ``closing3`` (``views/waterbuck_dpc_slow_clocks.txt`` and
 ``views/waterbuck_dpc_fast_clocks.txt``) give these arrivals after the clock pins, on extracted
 parasitics and midway between the early and the late arrival:
 
@@ -346,21 +347,21 @@ parasitics and midway between the early and the late arrival:
    * - Sinks
      - SS min, mean, max (ps)
      - FF min, mean, max (ps)
-   * - 11,844 ``clk`` flops
-     - 233.3, 259.0, 302.5
-     - 168.7, 194.7, 229.0
+   * - 11,843 ``clk`` flops
+     - 218.2, 248.0, 283.3
+     - 153.7, 184.9, 219.1
    * - 34 SRAM clock pins
-     - 208.0, 260.7, 301.4
-     - 161.6, 197.9, 230.0
-   * - 94 ``pclk`` flops
-     - 101.2, 107.4, 112.6
-     - 62.0, 65.0, 68.5
+     - 206.5, 243.5, 280.3
+     - 160.8, 182.0, 213.9
+   * - 78 ``pclk`` flops
+     - 108.1, 115.5, 121.9
+     - 64.1, 69.0, 73.1
 
 The flop mean is the insertion that the neighbours' trees must match. A neighbour whose port
-registers are clocked 259.0 ps after the block's ``clk`` pin at SS, or 194.7 ps at FF, sees exactly
+registers are clocked 248.0 ps after the block's ``clk`` pin at SS, or 184.9 ps at FF, sees exactly
 the budgets above.
 
-The windows below are worked out from the worst arcs of the ``closing2`` models, with the minimum
+The windows below are worked out from the worst arcs of the ``closing3`` models, with the minimum
 delays of 0 ps and the clock uncertainty (27 ps setup, 8 ps hold) counted once more on top of the
 models. For a neighbour's clock that arrives at its port registers L after the block's ``clk``
 pin, each kind of port path gives one bound:
@@ -372,9 +373,10 @@ pin, each kind of port path gives one bound:
 - setup at the neighbour: L is at least the longest clock to output plus the output budget and
   27 ps, less 909 ps
 
-For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 182.5 - 27 = 339.5 ps. Taking the
-tightest bound at each end over every ``clk`` port, the neighbour's clock may arrive within these
-windows, measured from the block's ``clk`` pin:
+For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 143.3 - 27 = 378.7 ps. The scan
+ports carry nothing in the functional mode, so they are left out. Taking the tightest bound at each
+end over every other ``clk`` port, the neighbour's clock may arrive within these windows, measured
+from the block's ``clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -385,20 +387,20 @@ windows, measured from the block's ``clk`` pin:
      - Latest (ps)
      - Set by
    * - SS
-     - 193.5
-     - hold of ``e_cpl_data[37]``
-     - 339.5
-     - setup of ``w_out_ready``
+     - 181.5
+     - hold of ``w_in_port[1]``
+     - 331.1
+     - hold at the neighbour, from ``w_out_data[17]``
    * - FF
-     - 169.7
-     - hold of ``e_cpl_data[37]``
-     - 235.2
-     - hold at the neighbour, from ``ras_err_nonfatal``
+     - 153.3
+     - hold of ``w_in_port[1]``
+     - 215.6
+     - hold at the neighbour, from ``e_req_port[0]``
 
-The SS mean of 259.0 ps lies 65.5 ps inside the early end of its window and 80.5 ps inside the
-late end. The FF mean of 194.7 ps lies 25.0 ps inside the early end and 40.5 ps inside the late
-end, so the FF window is the narrower one to meet. A neighbour that is faster than the window at FF
-must add delay on its side of the inputs.
+The SS mean of 248.0 ps lies 66.5 ps inside the early end of its window and 83.1 ps inside the
+late end. The FF mean of 184.9 ps lies 31.6 ps inside
+the early end and 30.7 ps inside the late end, so the FF window is the narrower one to meet. A
+neighbour that is faster than the window at FF must add delay on its side of the inputs.
 
 Resets
 ------
@@ -577,8 +579,8 @@ Drop and its share of the limit
 
 The specification allows a static drop of 2% on each rail, 14 mV at 0.7 V, and since the drops of
 the levels add, the limit has to be shared between the block and the chip above its bump points.
-The ``closing2`` sign-off drop analysis, with ideal supplies at the feed points and the block's
-power at TT with the workload's activity (171.7 mW), gave:
+The ``closing3`` sign-off drop analysis, with ideal supplies at the feed points and the block's
+power at TT with the workload's activity (172.1 mW), gave:
 
 .. list-table::
    :header-rows: 1
@@ -589,14 +591,14 @@ power at TT with the workload's activity (171.7 mW), gave:
      - Share of the 2% limit used by the block
      - Left for the levels above the bump points
    * - ``VDD``
-     - 8.15 mV, 1.16%
+     - 8.2 mV, 1.17%
      - buffer data SRAM 5, at (82.2, 123.3) um
-     - 58%
-     - 0.84%, 5.9 mV
+     - 59%
+     - 0.83%, 5.8 mV
    * - ``VSS``
-     - 9.28 mV, 1.33%
+     - 9.34 mV, 1.33%
      - buffer data SRAM 1, at (53.4, 122.9) um
-     - 66%
+     - 67%
      - 0.67%, 4.7 mV
 
 The power figure rests on the kit's typical-only SRAM Liberty, which gives most of it, so it and
@@ -609,7 +611,7 @@ Test
 
 Scan is full scan with 16 chains. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``, so no
 chain crosses a clock domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAM
-macros are not on the chains. The scan chain table of ``closing2`` (``make views``) gives the
+macros are not on the chains. The scan chain table of ``closing3`` (``make views``) gives the
 chains as stitched:
 
 .. list-table::
@@ -619,31 +621,31 @@ chains as stitched:
      - Clock
      - Flops per chain
      - Pattern at ``scan_out``
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``clk``
      - 789
      - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``clk``
      - 790
      - as loaded
    * - 15
      - ``pclk``
-     - 94
+     - 78
      - as loaded
 
 The scan flops have an inverted output only, so each flop inverts the stream once and a chain of
-odd length delivers its pattern inverted at ``scan_out``. The chains hold all 11,938 flops of the
+odd length delivers its pattern inverted at ``scan_out``. The chains hold all 11,921 flops of the
 block.
 
 In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` is the only test
 pin: it selects the scan input of every flop and also opens every clock gate, and it must be low
 in functional operation. The block has no separate test-mode pin, and the resets need no test
 control, because the reset synchronizers are ordinary scan flops and every reset is synchronous.
-A load of the longest chain takes 790 shift cycles, 7.9 us. The scan shift simulation
-(``make scan_test``, a flush and a load through every chain on the final netlist) has no result
-for ``closing2`` in these notes. Capture with test patterns was neither generated nor timed beyond
-the functional mode.
+A load of the longest chain takes 790 shift cycles, 7.9 us. In ``closing3`` the scan shift
+simulation (``make scan_test``) passed a flush and a load through every chain on the final
+netlist, 32 of 32 with no errors. Capture with test patterns was neither generated nor timed
+beyond the functional mode.
 
 Neighbour rules
 ---------------
@@ -769,10 +771,12 @@ depends on it is an estimate.
 Open points
 -----------
 
-- The block is not signed off. In ``closing2`` every timing, clock, electrical, layout and
-  simulation check passes (setup +8.7 ps at SS, hold +1.4 ps at FF, every port register within
-  41.1 ps of the mean, scan shift 32 of 32), but sign-off's RTL comparison finds one register
-  of the final netlist, ``u_regs.req_strb``, that differs from the RTL.
+- The block is signed off by the closing run's full sign-off (SIGNOFF PASS, setup +0.3 ps at SS,
+  hold +5.4 ps at FF, every port register within 35.4 ps of the mean, scan shift 32 of 32). The
+  release run of the same database had not ended when these notes were written.
+- Setup at SS inside the block holds by only 0.3 ps. The port budgets are the specification's
+  and were met with their full values, so the margin does not reach the neighbours, but any
+  rebuild of the block needs its own sign-off.
 - A mirrored placement (MY) was not built or checked, and the abstract does not allow it.
 - How the bumps, the package and the chip supply share the remaining drop is not analysed here.
 - Capture with test patterns and an ATPG coverage figure do not exist.

@@ -426,13 +426,13 @@ At TT with the activity of the workload run:
 The block average is 1.7 W/mm2. The buffer field puts about 23 mW on its 5,230 um2, 4.4 W/mm2,
 and the tracker row is close to that, so these two areas set the grid.
 
-Sign-off's power check of the closing run (``closing2``) gives two figures that must be kept apart.
-The cells take 28.9 mW at TT with the workload's activity (internal, switching and leakage of every
-standard cell, clock tree included). The macros take 142.7 mW in their own Liberty, whose single
+Sign-off's power check of the closing run (``closing3``) gives two figures that must be kept apart.
+The cells take 29.5 mW at TT with the workload's activity (internal, switching and leakage of every
+standard cell, clock tree included). The macros take 142.6 mW in their own Liberty, whose single
 typical corner and flat per-access energies are an estimate and far above the specification's load
-figures. With the specification's per-macro figures (39 mW) the block takes 67.9 mW, within the
+figures. With the specification's per-macro figures (39 mW) the block takes 68.5 mW, within the
 estimate above. The grid was sized, and the project's own drop run (``make flow-ir``) is made, with
-those figures. Sign-off's ``ir`` check loads the grid with the Liberty total of 171.7 mW, so its
+those figures. Sign-off's ``ir`` check loads the grid with the Liberty total of 172.1 mW, so its
 drop is the pessimistic one.
 
 IR drop budget
@@ -656,11 +656,11 @@ separate macro tree. The early clock helps both sides of the macro:
      - 590 ps
      - 635 ps
 
-In the closing run (``closing2``) the SRAM clock pins land between 51 ps ahead of the flop mean
-and 42 ps behind it at SS (``views/waterbuck_dpc_slow_clocks.txt``), outside this window for most
-macros and within the 350 ps insertion limit at every pin (324.2 ps at most, late arrival). Every
-SRAM path still meets timing in sign-off: setup +41.8 ps into and +8.8 ps out of the macros at SS,
-hold +4.8 ps into and +112.6 ps out of them at FF. The window is therefore a means, not a limit.
+In the closing run (``closing3``) the SRAM clock pins land between 45.3 ps ahead of the flop mean
+and 33.4 ps behind it at SS (``make measure``), outside this window for most macros and within the
+350 ps insertion limit at every pin (302.9 ps at most). Every SRAM path still meets timing in
+sign-off: setup +31.2 ps into and +7.6 ps out of the macros at SS, hold +9.4 ps into and
++130.1 ps out of them at FF. The window is therefore a means, not a limit.
 
 With the macro clocks on time, the 2,256 SRAM input pins would need about 10,000 hold buffers,
 7.5% of the cell area. Hung 45 ps early they need about 4,500 (3.4%). The inputs with a minimum
@@ -724,7 +724,7 @@ drop before placement, and sign-off checks the total.
 Plan against the closing run
 ----------------------------
 
-The closing run (``closing2``, ``runs/closing_run.rst``) differs from the plan's figures here:
+The closing run (``closing3``, ``runs/closing_run.rst``) differs from the plan's figures here:
 
 .. list-table::
    :header-rows: 1
@@ -735,40 +735,40 @@ The closing run (``closing2``, ``runs/closing_run.rst``) differs from the plan's
      - Why they differ
    * - cells
      - 50,000
-     - 55,236 synthesized, 71,125 placed
+     - 55,382 synthesized, 70,978 placed
      - registers are kept apart (``runs/rtl_check.rst``), and the tree, hold and scan-enable
        buffers come after synthesis
    * - flops
      - 14,000
-     - 11,938
+     - 11,921
      - the control estimate of 3,900 flops was high
    * - cell area
      - 9,800 um2
-     - 7,532 um2 synthesized, 10,270 um2 routed
-     - hold buffers (5.41% of cell area) and the clock tree
+     - 10,312 um2 routed
+     - hold buffers (5.28% of cell area) and the clock tree
    * - utilization at floorplan
      - 49.9%
-     - 49.2%, 53.8% routed
+     - 49.3%, 53.9% routed
      - the outline was fixed at RTL freeze from a slightly smaller netlist
    * - clock insertion at SS
      - 320 ps budget
-     - 327.8 ps at the latest flop, mean 281.0 ps
-     - routing adds RC on the nets above the leaves, and the SLVT clock cells keep the total under the 350 ps limit
+     - 308.4 ps at the latest flop, mean 269.5 ps
+     - within the budget; the SLVT clock cells and the split of wide tree nets keep it there
    * - flop skew
      - about 50 ps after the tree
-     - 54.0 ps at the tree stage, 77.7 ps routed
+     - 63.9 ps at the tree stage (estimates), 74.1 ps routed
      - routing adds RC on the nets above the leaves
    * - SRAM clock pins
      - 30 to 60 ps ahead of the flop mean
-     - 51 ps ahead to 42 ps behind
+     - 45.3 ps ahead to 33.4 ps behind
      - see Clocking; every SRAM path meets timing
    * - power at TT
      - 65 to 75 mW
-     - 171.7 mW by Liberty, 67.9 mW with the specification's macro loads
+     - 172.1 mW by Liberty, 68.5 mW with the specification's macro loads
      - see Power estimate
    * - IR drop, VDD and VSS
      - 2% in all, 1.2% of it in the M8 and M9 mesh
-     - 1.164% and 1.326% with the Liberty load
+     - 1.171% and 1.335% with the Liberty load
      - within the budget at more than twice the planned load
 
 Verification

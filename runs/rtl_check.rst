@@ -157,3 +157,24 @@ pairs a register whose bit 2 exists on one side only. That pairing was not looke
 synthesized netlist, where the dead flops have no load, passed. The flops serve no function, so
 the fix is to stop registering those bits in the RTL, or to remove registers without loads in
 synthesis after flattening without renaming the others, followed by a new closing run.
+
+The never-read flops removed in the RTL
+---------------------------------------
+
+Commit 9dfbc34 stops registering what nothing reads. ``dpc_apb_slave`` holds only the write-data
+and strobe bits that the register core reads (``req_wdata`` is ``{pwdata[31], pwdata[15:0]}``
+and ``req_strb`` is ``{pstrb[3], pstrb[1:0]}``), and ``dpc_regs`` hands the core the full
+32-bit and 4-bit words with zeros in the other bits, which no register field uses. The tracker's
+lookup register holds the function number only with 11-bit tags, where it extends the tag; at
+512 entries it is not held. Behaviour at the pins is unchanged, so no bench case can fail
+before the change: sign-off's bench (16 of 16), coverage (99.25% of lines, 98.95% of branches)
+and mutant runs (100%, 100% in control) pass on 9dfbc34 as before (``make function``, 2,146 s),
+and the four-state reset simulation passes 56 of 56.
+
+Synthesis of 9dfbc34 gives 55,382 cells and 11,921 registers, 17 fewer than before. ``rtl`` on
+the closing run's scan-stitched database (``7_stitch.odb``, linked with its netlist and chains,
+scratch configuration) passed 7 of 7 in 500 s, with 36 of 40,518 compare points resting on
+20,000 random cycles, so the chains no longer join any register that the RTL lacks.
+
+In the closing run ``closing3`` (``runs/closing_run.rst``), built from the same RTL, sign-off's
+``rtl`` check on the final netlist passed 7 of 7 in 4,035 s of the full run.

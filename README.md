@@ -12,44 +12,41 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of the closing run (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: not signed off.** The closing run `closing2` is one `make signoff` from an empty build
-in a fresh clone of commit 5d79f77 (`runs/closing_run.rst`). Every target below is met. Sign-off
-gives SIGNOFF FAIL with 25 checks passed: `gatesim`, `clocks` and `electrical` failed only on
-stale rows of `signoff/pending` (sign-off fails a row under which nothing fails), and `rtl`
-stays open on one register, `u_regs.req_strb`, whose never-read bit 2 sign-off's reading of the
-RTL removes while synthesis keeps it. The release run on the same database with those rows removed
-(`signoff run --release`, commit 5387106) gives SIGNOFF FAIL with 29 checks passed and only `rtl`
-failed.
+**Status: signed off.** The closing run `closing3` is one `make signoff` from an empty build in a
+fresh clone of commit 283c429, whose RTL and flow are those of 9dfbc34 (`runs/closing_run.rst`).
+Every target below is met, and its sign-off run (`signoff run --record`) gives SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge.
 
 ## Targets and results
 
-Figures come from the closing run `closing2` (sign-off, `make measure`, `make scan_test`) unless
-a row names another run. Times are at SS or FF with extracted parasitics and 5% OCV.
+Figures come from the closing run `closing3` (sign-off, `make measure`, `make scan_test`) of
+commit 283c429 unless a row names another run. Times are at SS or FF with extracted parasitics and
+5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func` and `shift`, SS | 0 | +8.7 ps and +127.6 ps | closing2 |
-| hold, `func` and `shift`, FF | 0 | +1.4 ps in both | closing2 |
-| insertion delay at every flop, SS | 350 ps | 327.8 ps (the marked bits of tracker bank 1), mean 281.0 ps | closing2 |
-| insertion delay at every SRAM clock pin, SS | 350 ps | 324.2 ps (224.6 ps at the earliest) | closing2 |
-| flop skew, SS | 80 ps | 77.7 ps | closing2 |
-| port registers about the mean (sign-off `clocks`) | 45.45 ps | 41.1 ps at SS, 34.2 ps at FF (5,264 registers) | closing2 |
-| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 41.5 ps | closing2 |
-| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 51 ps ahead to 42 ps behind; every SRAM path meets (worst +8.8 ps setup at SS, +4.8 ps hold at FF) | closing2 |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner | closing2 |
-| hold buffers | under 10% of cell area | 5.41% (7,617 buffers) | closing2 |
-| SLVT | at most 35% of cells | 11.4% (8,087 of 71,125 cells) | closing2 |
-| static IR drop, bump feed points | 2% per rail | VDD 1.164% (8.15 mV), VSS 1.326% (9.28 mV) | closing2 |
-| power at TT, workload run | plan estimate 65 to 75 mW | 171.7 mW by Liberty, 142.7 mW of it in the macros' own single-corner Liberty (an estimate); 67.9 mW with the specification's macro loads | closing2 |
-| inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | closing2 |
-| 256-byte writes per 1000 cycles | at least 250 | 250 | closing2 |
-| clean posted-write latency | at most 10 cycles | 8 | closing2 |
-| synthesized cells | planned 50,000 (estimate) | 55,236 with 19 macros, 11,938 registers | closing2 |
-| outline | 3:2, taller than wide, fixed at RTL freeze | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 53.8% of the core routed | closing2 |
-| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | closing2 |
-| coverage of the RTL | 90% of lines and branches | 99.25% of lines, 98.95% of branches | closing2 |
-| mutants | 26 of 30, 14 of 20 in control | all caught, all in control | closing2 |
-| DRC, LVS | no class beyond a stock block's | passed | closing2 |
+| setup, `func` and `shift`, SS | 0 | +0.3 ps (`u_log.read_word[1]` to `log_rd_data[8]`) and +146.8 ps | closing3 |
+| hold, `func` and `shift`, FF | 0 | +5.4 ps in both | closing3 |
+| setup and hold, `func`, TT | 0 | +125.5 ps and +11.9 ps | closing3 |
+| insertion delay at every flop, SS | 350 ps | 308.4 ps (`u_tracker.g_cpl_result[0]`), mean 269.5 ps | closing3 |
+| insertion delay at every SRAM clock pin, SS | 350 ps | 302.9 ps (224.2 ps at the earliest) | closing3 |
+| flop skew, SS | 80 ps | 74.1 ps (sign-off `clocks`: 65.4 ps) | closing3 |
+| port registers about the mean (sign-off `clocks`) | 45.45 ps | 35.4 ps at SS, 33.8 ps at TT, 33.7 ps at FF (5,259 registers, none over) | closing3 |
+| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 46.9 ps | closing3 |
+| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 45.3 ps ahead (`u_tracker.u_host`) to 33.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets (worst +7.6 ps setup out of a macro and +31.2 ps into one at SS, +9.4 ps hold into one at FF) | closing3 |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13) | closing3 |
+| hold buffers | under 10% of cell area | 5.28% (7,475 buffers) | closing3 |
+| SLVT | at most 35% of cells | 11.6% (8,237 of 70,978 cells) | closing3 |
+| static IR drop, bump feed points | 2% per rail | VDD 1.171% (8.2 mV), VSS 1.335% (9.34 mV) | closing3 |
+| power at TT, workload run | plan estimate 65 to 75 mW | 172.1 mW by Liberty, 142.6 mW of it in the macros' own single-corner Liberty (an estimate); the cells take 29.5 mW | closing3 |
+| inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | closing3 |
+| 256-byte writes per 1000 cycles | at least 250 | 250 | closing3 |
+| clean posted-write latency | at most 10 cycles | 8 | closing3 |
+| synthesized cells | planned 50,000 (estimate) | 55,382 with 19 macros, 11,921 registers | closing3 |
+| outline | 3:2, taller than wide, fixed at RTL freeze | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 53.9% of the core routed | closing3 |
+| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | closing3 |
+| coverage of the RTL | 90% of lines and branches | 99.25% of lines, 98.95% of branches | closing3 |
+| mutants | 26 of 30, 14 of 20 in control | all caught, all in control | closing3 |
+| DRC, LVS | no class beyond a stock block's | passed | closing3 |
 
 The SRAM views are single-corner, so every figure that depends on SRAM timing or power is an
 estimate.
@@ -57,13 +54,13 @@ estimate.
 ## Release 1.0
 
 Release 1.0 is the closing run's database, its views (`views/`, and in the build the GDS, netlist,
-chain table, SPEF and SDC) and this repository at commit 5387106, the commit that the release run
-judges, and its verdict is SIGNOFF FAIL (29 passed, `rtl` failed; `runs/closing_run.rst`). The
-design is not signed off: `rtl` is open on one register, and the release bars allow nothing open. The views are complete and come from the
-closing database, and `doc/integration.rst` gives the integrator what they need. The flow inputs of
-5387106 are those of 5d79f77, from which the closing run was built. The flow repeats itself with its
-pinned thread counts (the closing run's tree and global-route stages gave exactly the figures of
-run `pilot_b` and of the stopped second start), but no second full run of 5387106 was made.
+chain table, SPEF and SDC) and this repository at commit 0060488, which adds the closing run's
+sign-off record (`runs/signoff.csv`) and the layout picture to 283c429 and changes no flow input.
+The design is signed off by the closing run's full sign-off (SIGNOFF PASS, `runs/closing_run.rst`).
+The release run, `signoff run signoff/waterbuck_dpc.toml --release` in the closing run's checkout
+fast-forwarded to 0060488, started at 04:11 after the record was written; its verdict is not
+recorded at this commit. The views are the ones that the closing run rebuilt (sign-off `rebuilt`
+compared them, 5 of 5), and `doc/integration.rst` gives the integrator what they need.
 
 ## RTL freeze
 
@@ -73,8 +70,9 @@ in run `final_4` (`runs/first_route.rst`). At 50% starting utilization as a 3:2 
 than wide the synthesized area gave a core of 160.00 x 241.92 um and a die of
 164.322 x 246.240 um, which the locked limits now hold.
 
-Six changes came after the freeze, each with its reason in a failing check or a review row and
-a bench case that fails before it:
+Seven changes came after the freeze. The first six each have their reason in a failing check or a
+review row and a bench case that fails before it; the seventh changes no pin's behaviour, so no
+bench case can fail before it:
 
 | change | reason | commit |
 |---|---|---|
@@ -84,6 +82,7 @@ a bench case that fails before it:
 | a host request offered to a stalled `w_out` is withdrawn once its port is contained | sign-off's gate-level simulation from the all-ones start | ddff465 |
 | `w_in_ready`, `e_cpl_ready` and `e_hreq_ready` gated with the synchronized core reset | review D10 | ddff465 |
 | no APB request for an access that begins while the APB side sees the core in reset | review D11 | ddff465 |
+| the APB side holds only the write-data and strobe bits that the register core reads (`{pwdata[31], pwdata[15:0]}`, `{pstrb[3], pstrb[1:0]}`), and the tracker lookup holds its function bit only with 11-bit tags: 17 never-read flops fewer | sign-off's `rtl` check: its reading of the RTL removed them, synthesis kept them | 9dfbc34 |
 
 Synthesis keeps every register (`flow/synth_keep.tcl`) and runs with `-nordff`, because register
 merging and a read-port copy of a kept register hid RTL registers from sign-off's RTL comparison
@@ -94,7 +93,7 @@ merging and a read-port copy of a kept register hid RTL registers from sign-off'
 Closed:
 
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
-- full-size RTL with all 19 macros and the six changes since the freeze; a bench whose twelve runs
+- full-size RTL with all 19 macros and the seven changes since the freeze; a bench whose twelve runs
   pass from every start on the RTL and on both netlists, 99.25% line and 98.95% branch coverage,
   every mutant caught;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
@@ -102,19 +101,19 @@ Closed:
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database, fill and GDS;
-- in the closing run every target above, and every sign-off check but `rtl`;
+- in the closing run every target above, and its sign-off run: SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
   the resolved SDC of both modes; integration notes in `doc/integration.rst`.
 
 Open:
 
-- `rtl` (in `signoff/pending`): one register, `u_regs.req_strb`, differs from the RTL in the
-  final netlist; the synthesized netlist alone passed. Its bit 2 is never read, and with every
-  register kept, 17 such flops stay in the netlist (`u_regs.u_slave.req_wdata[30:16]`,
-  `req_strb[2]`, `u_tracker.u_look.q[27]`) and are joined into the scan chains. They serve no
-  function, so the cure is to remove them in the RTL or in synthesis, followed by a new closing run;
-- so the design is not signed off: the release run gives SIGNOFF FAIL on `rtl` alone;
+- release 1.0 has no recorded release verdict yet: the release run of 0060488 had not ended when
+  this was written, so whether the release bars pass is open, though every check of the closing
+  run passed;
+- setup at SS holds by 0.3 ps in `func` (`u_log.read_word[1]` to `log_rd_data[8]`), the margin
+  that the ECO left: any change to the RTL or the flow needs a new closing run and may need
+  another ECO round;
 - weaknesses that the interface specification states as the block's behaviour, found by
   simulation and reading: an extra completion after the last one of a host entry can answer the
   next request on that entry for the same port; a software trigger of a contained port while its
@@ -138,8 +137,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what is mi
 `signoff run signoff/waterbuck_dpc.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation and the flow through placement (`make flow-place`) side by side, then
 the floorplan and scan check (`make flow-check`) and `signoff run --early` on the placed database.
-A clean clone of commit 5d79f77 with an empty environment passed it in 36 minutes, most of which
-is sign-off's bench, coverage and mutant runs (about 32 minutes together).
+A clean clone of commit 283c429 with an empty environment passed it in 56 minutes, on a machine
+that was running the closing run's placement and tree stages at the same time; most of it is
+sign-off's bench, coverage and mutant runs (about 52 minutes together, 36 minutes for commit
+5d79f77 on an otherwise idle machine).
 
 | target | what it does |
 |---|---|
@@ -155,9 +156,13 @@ is sign-off's bench, coverage and mutant runs (about 32 minutes together).
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
 
-A full `make signoff` takes about three hours and twenty minutes on 8 threads (the closing run:
-11,830 s); detailed routing alone takes 75 minutes and 34 GB, so nothing else large can run
-beside it. Every stage of the flow up to
+A full `make signoff` took 5 hours 20 minutes in the closing run `closing3` (22:48 to 04:08 on
+8 flow threads): the flow to the views 3 hours 12 minutes, of which detailed routing 7,344 s at
+33.7 GB, and sign-off 7,534 s, most of it the single-threaded compilation of the bench and
+gate-level models. The same flow took 6,744 s on the machine that ran the earlier build of 9dfbc34.
+Detailed routing leaves no memory for another large job beside it, and two sign-off runs side by
+side do not fit in 48 GB. `make release` on a built design takes about as long as the sign-off
+part. Every stage of the flow up to
 placement reruns when the content of its inputs changes, not their dates.
 
 ## Repository
