@@ -153,5 +153,17 @@ Release run
 -----------
 
 ``signoff run signoff/waterbuck_dpc.toml --release --out build/signoff/release`` on the same
-database, in the checkout at 0060488, started at 04:11. Its verdict is not recorded in this file yet.
+database, in the checkout at 0060488, ran from 04:11 to 06:12 (7,224 s), seven of its lines::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    PASS  rtl          7 of 7 items passed, 3969 s
+    PASS  slack        36 of 36 items passed, 4154 s
+    PASS  clocks       16 of 16 items passed, 6244 s
+    PASS  gatesim      24 of 24 items passed, 7224 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS waterbuck_dpc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+
+Every check passed under the release bars, and its figures match the record of the closing run
+within the tolerance (``record``, 21 of 21). Release 1.0 is signed off at 0060488.

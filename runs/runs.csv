@@ -70,3 +70,4 @@ closing3_grt,"9dfbc34, closing3_cts",global route and repair,12.2,0,8.8,0,not ro
 closing3_route,"9dfbc34, closing3_grt",detailed route,-27.1,-429.8,5.4,0,0,,"extracted; 4224 s, 33.7 GB; 32032 markers in the first pass to 0"
 closing3_eco,"9dfbc34, closing3_route",ECO,0.3,0,5.4,0,0,,"110 cells to SLVT for setup, 9 slow-net drivers to SLVT, no delay cell; 345 s"
 closing3,"283c429 (flow inputs of 9dfbc34), make signoff from an empty build",sign-off,0.3,0,5.4,0,0,10312,"SIGNOFF PASS: 29 passed, not applicable frozen, antenna, levels, faults, record; flow repeated the earlier build of 9dfbc34 exactly at every stage; detailed route 7344 s, sign-off 7534 s on this machine"
+release_1.0,"0060488, closing3 database",sign-off --release,0.3,0,5.4,0,0,10312,"SIGNOFF PASS waterbuck_dpc: 30 passed; not applicable: frozen, antenna, levels, faults; 7224 s"
