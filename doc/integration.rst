@@ -773,7 +773,7 @@ Open points
 
 - The block is signed off by the closing run's full sign-off (SIGNOFF PASS, setup +0.3 ps at SS,
   hold +5.4 ps at FF, every port register within 35.4 ps of the mean, scan shift 32 of 32).  The
-  release run of the same database gives SIGNOFF PASS waterbuck_dpc.
+  release run of the same database gives SIGNOFF PASS (30 checks, 04:11 to 06:12).
 - Setup at SS inside the block holds by only 0.3 ps. The port budgets are the specification's
   and were met with their full values, so the margin does not reach the neighbours, but any
   rebuild of the block needs its own sign-off.
