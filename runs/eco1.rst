@@ -160,34 +160,89 @@ again:
      - 0
      - 0
      - 1.04 um, 9.89 um
+   * - graded, at most 15 signal pins per um2
+     - 178
+     - 867
+     - 0
+     - 0
+     - 6.48 um, 19.91 um
 
-Routing: open
--------------
+Packed beside their loads, the graded placement raised the signal pins in the densest 5 um bins
+from 13.7 to 32.4 per um2 and filled the free sites there (97% of the bin covered), where 99% of
+the block's bins have fewer than 16.6. No route converged on it (next section). The site search
+now keeps every 5 um bin at 15 signal pins per um2 at most, counting the start cells' pins, and
+looks up to 120 rows away: the change then spreads over 58 bins. Timed as before on the edited
+database with placement parasitics, the changed paths kept their margins at SS: the generation
+clock-gate enables +15.1 ps, the candidate index +50.2 ps, every other group +87 ps or more.
 
-Three routes of the changed nets on the full database did not converge, and each was stopped.
+Routing
+-------
+
+Three routes on the full database did not converge, and each was stopped.
 
 1. Incremental global route and ``detailed_route`` with only the changed nets' wires destroyed (as
    release 1.0's ECO stage does), on the clear-or-blocked placement. The router assigned tracks
    for the whole block (``Done with 353577 vertical wires``, 30.9 GB), which is a full detailed
    route, and the run was stopped there.
-2. The same on the graded placement. The router stopped on a pin that the change does not touch::
+2. The same on the graded placement. The router stopped on a pin that the change does not touch
+   (``DRT-1231 Pin u_tracker.g_cpl_slot\[3\].u_slot.q\[266\]$_DFF_P_/SE does not have access
+   point``), and the second route's first pass ended at 44,960 violations.
+3. Full global route, then the guides of the 73,918 other nets dropped. Its passes ended at
+   23,065, 13,123 and 12,227 violations, spread over M2 to M7.
 
-       [ERROR DRT-1231] Pin u_tracker.g_cpl_slot\[3\].u_slot.q\[266\]$_DFF_P_/SE does not have access point
+The route now runs in three sessions. ``edit_db.tcl`` applies the change to ``10_eco.odb``,
+destroys the wires of the nets to be routed, runs a global route of every net and writes the
+database, its DEF and the guides. ``route_held.tcl`` reads that DEF in a session of its own,
+turns every other routed net into a special net with its shapes as special wires, and routes the
+open nets with their guides. ``splice.py`` puts the routed nets' entries into the edited DEF, and
+``merge.tcl`` reads it back, joins the supply pins and checks antennas and open nets.
 
-   The stage destroyed that net's wire and routed again, as release 1.0's stage does. The second
-   route's first pass ended at 44,960 violations, more than the full route's, and it was stopped.
-3. Full global route (``-allow_congestion``, since the held nets count in its overflow), then the
-   guides of the 73,918 other nets dropped, so that the router takes only the 1,341 changed nets
-   (``Done with 16813 vertical wires``). It met the same DRT-1231 and routed again. Its passes
-   ended at 23,065, 13,123 and 12,227 violations, spread over M2 to M7 (shorts, end-of-line
-   keep-out and cut spacing), so the new routes cross the held wires and fall only slowly.
+The routes in this form, all on ``10_eco.odb`` with the same change:
 
-The next attempt holds the other nets' wires as special wires in a session read from DEF, routes
-the changed nets alone, and splices their wiring back into the database, as the tool notes
-describe for ECOs on a routed block. In a scratch session read from the start DEF, turning the
-wires of all 74,412 routed nets into special wires (1,530,194 shapes) took 14 s; no route was run
-on it yet. ``read_def -incremental`` does not take net wiring (tried on one net of
-``10_eco.odb``), so the splice goes through the DEF or through a replay of each wire.
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - nets routed
+     - violations by pass
+     - result
+   * - changed nets only, guides from a global route of those nets alone
+     - 1,340
+     - 14,601, 12,785
+     - stopped
+   * - nets with a wire within 0.5 um of a new cell as well
+     - 3,890
+     - 14,014, 5,266, 4,436, 2,499 ... 1,223 after ten passes
+     - stopped
+   * - the same, guides from a global route of every net
+     - 3,822
+     - 10,486, 4,352, 4,212, 2,342
+     - stopped
+   * - cells spread to 15 signal pins per um2 (``place.py``)
+     - 5,156
+     - 11,656, 2,976, 2,307, 235 ... 0
+     - clean in 24 minutes (30.7 GB), but setup at SS -22.5 ps after the repair
+   * - the same, nets within 75 ps of a miss kept, non-default spacing kept
+     - 4,198
+     - 12,246, 3,589, 2,845, 693 ... 10 from the 14th pass on
+     - ten shorts on M2 between new nets and kept nets over their pins
+
+Packed beside their loads, the new cells left the router too few tracks, and the violations that
+stayed were shorts and spacing among the routed nets themselves inside the window around the new
+cells, not against held wires (2,683 of 4,352 after the second pass of the third attempt). Spread
+to at most 15 signal pins per um2, the same route came out clean. The first of these routes
+missed setup at SS after the repair by 22.5 ps, at the enables of the ``u_tracker.u_host.u_age``
+clock gates. The net from ``_93125_`` to ``wire17042`` had been routed again with a detour, 25.0
+fF where release 1.0 has 11.7 fF, and the buffer behind it lost 56 ps. At the same time
+``clk_root`` gained 7.4 fF, since the held clock trunks lose their non-default rule as special
+nets and the new routes ran beside them at minimum spacing. The edit now keeps the wires of every
+net within 75 ps of a setup miss at SS (958 of the window's nets, by release 1.0's parasitics),
+and the route session puts a routing blockage beside each held trunk wire on M4 to M7 as wide as
+the rule's extra spacing (47 blockages). That route stalled at ten shorts on M2, each between a
+new cell's net and a kept net that runs over its pin. Those nets are released in a second pass:
+the first pass's DEF is read again, the nets that its markers name lose their special wires, and
+the router runs on that layout. Releasing them in the same session failed, because a router that
+has run keeps them as special nets (``DRT-0218 Guide is not connected to design``).
 
 Bench
 -----
@@ -235,10 +290,34 @@ bench on release 1.0's RTL through sign-off's ``bench`` check.
     PASS  mutants      2 of 2 items passed, 2337 s
 
 Coverage is 99.26% of lines and 98.96% of branches, and 96.7% of the drawn mutants and all of the
-control mutants are caught. One survivor is in the new code, and it stays open until a run
-catches it::
+control mutants are caught. One survivor is in the new code::
 
     note: survivor 18 (all): .../dpc_trk_free_list.v:57: u_tracker.u_host.u_free.cand_index[1] stuck at 1 in 'ENTRY_INDEX > cand_index', in the logic of u_tracker.u_host.u_free.g_rotate.above (Yosys's $gt, pin B, bit 1 of 6)
+
+No bench checked the order in which the host table hands out its entries, so the model now does,
+in every run: each host request that leaves on ``w_out`` must take an entry between the one above
+the previous request's entry and the first entry that is certainly free, wrapping at 63, and the
+first request after a core reset takes entry 0. An entry counts as free only when its request
+ended on ``e_req`` or ``e_scpl`` before the previous request was accepted, so lookup and abort
+latency cannot fail the check, and the check is left out while a request that ``w_out`` never
+showed may hold an entry. It adds 600 checks to ``tracker``, 350 to ``surplus`` and 261 to
+``host``. With ``cand_index[1]`` forced to 1 in the compare for every entry (a scratch copy of
+the RTL), seven runs fail, ``surplus`` first with::
+
+    BENCH FAIL [cycle 2359] w_out: host entry 3 handed out after entry 0, expected entry 1
+
+Survivor 18 itself still survives, and it cannot be caught at the pins. Synthesis unrolls the
+loop into 64 compares, and the mutant changes only entry 8's: ``8 > x`` against
+``8 > (x | 2)``. Both hold exactly when bits 5 to 3 of ``x`` are zero, so the two agree for every
+candidate. A Yosys ``sat -prove`` of the two expressions and a check of all 64 values agree.
+Sign-off's proof log for this mutant is empty and it counts the mutant as a survivor, which stays
+in the list with this reason. ``make eco1_function`` with the new check on the patched copy::
+
+    PASS  bench        16 of 16 items passed, 2237 s
+    PASS  coverage     3 of 3 items passed, 2261 s
+    PASS  mutants      2 of 2 items passed, 2491 s
+
+with the same coverage and mutant figures.
 
 ``make eco1_old_rtl`` (release 1.1's bench on release 1.0's RTL) fails, as it must. Five runs
 fail, each first on the model's 1.1 generation rule, ``surplus`` at cycle 2,502::

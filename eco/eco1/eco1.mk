@@ -90,10 +90,31 @@ $(ECO1_WORK)/edits.tcl: $(ECO1_WORK)/boundary.json $(ECO1_WORK)/patch.json eco/e
 	python3 eco/eco1/place.py --def $(ECO1_WORK)/start.def --lef $(ECO1_LEFS) --patch $(ECO1_WORK)/patch.json \
 	    --boundary $(ECO1_WORK)/boundary.json --edits $@ --report $(ECO1_WORK)/place_report.txt
 
-# netlist change, new cells and incremental route
-$(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/edits.tcl eco/eco1/route.tcl eco/eco1/edit.tcl
-	ECO_DIR=$(ECO1_WORK) ECO_START=build/flow/10_eco.odb \
-	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route.log eco/eco1/route.tcl
+# netlist change and new cells on the start database; the changed nets lose their wires
+$(ECO1_STAMPS)/edit: $(ECO1_WORK)/edits.tcl eco/eco1/edit_db.tcl eco/eco1/edit.tcl eco/eco1/boundary.tcl \
+        eco/eco1/sweep.tcl build/flow/post_tmp/10_route.spef constraints/waterbuck_dpc_func.sdc FORCE
+	$(flow_stamp)
+$(ECO1_WORK)/edited.def: $(ECO1_STAMPS)/edit
+	mkdir -p $(ECO1_FLOW)/logs
+	ECO_DIR=$(ECO1_WORK) ECO_START=build/flow/10_eco.odb ECO_SPEF=build/flow/post_tmp/10_route.spef \
+	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_edit.log eco/eco1/edit_db.tcl
+
+# route of those nets alone, every other wire held as a special wire, in a session from the DEF
+$(ECO1_STAMPS)/route: $(ECO1_WORK)/edited.def eco/eco1/route_held.tcl FORCE
+	$(flow_stamp)
+$(ECO1_WORK)/routed.def: $(ECO1_STAMPS)/route
+	rm -f $@
+	ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=1 \
+	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_1.log eco/eco1/route_held.tcl
+	test -f $@ || ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=2 \
+	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_2.log eco/eco1/route_held.tcl
+	test -f $@
+
+# their wiring in the edited layout, read back into a database
+$(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/routed.def eco/eco1/splice.py eco/eco1/merge.tcl
+	python3 eco/eco1/splice.py --edited $(ECO1_WORK)/edited.def --routed $(ECO1_WORK)/routed.def \
+	    --nets $(ECO1_WORK)/reports/routed_nets.txt --out $(ECO1_WORK)/spliced.def
+	ECO_DIR=$(ECO1_WORK) $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_merge.log eco/eco1/merge.tcl
 	cp $(ECO1_WORK)/route.odb $@
 
 # extraction and the release's threshold-voltage repair, which must insert no cell

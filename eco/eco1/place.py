@@ -21,10 +21,12 @@ from collections import defaultdict
 CHECKED_LAYERS = ("M1", "V1", "M2")
 M2_TRACKS = (45, 81, 117, 153, 189, 225)  # signal tracks of M2 in a 270 dbu row
 BIN = 2000  # spatial index bin, dbu
-SEARCH_ROWS = 40  # rows searched above and below the target
+SEARCH_ROWS = 120  # rows searched above and below the target
 ACCESS_PENALTY = 1000  # dbu of distance that a clear run may lie further away than an open one
 UNCLEAR_PENALTY = 8000  # and an open run further away than a blocked one
 VIA_HALF = 27  # half the M2 landing of a pin via, dbu
+DENSITY_BIN = 5000  # dbu
+PIN_DENSITY = 15.0  # signal pins per um2 in a bin, old and new cells together
 
 
 def fail(message):
@@ -337,6 +339,16 @@ def main():
             if count:
                 place[index] = [total_x / count, total_y / count]
 
+    # The sites beside the loads would take most of the change: packed there, it raised the signal
+    # pins in a 5 um bin to 32 per um2 where the whole block peaks at 17 (99% of bins below), and the
+    # router left 1,200 markers. So no bin may pass PIN_DENSITY with the new cells in it.
+    bin_area = (DENSITY_BIN / layout.dbu) ** 2
+    pin_room = defaultdict(lambda: PIN_DENSITY * bin_area)
+    for master, x1, y1, x2, y2 in layout.components.values():
+        if master in lef_pins:
+            pin_room[((x1 + x2) // 2 // DENSITY_BIN, (y1 + y2) // 2 // DENSITY_BIN)] -= len(lef_pins[master])
+    start_room = dict(pin_room)
+
     # Cells tied to the boundary are legalised first, the rest in order of their distance to it.
     order = sorted(range(len(cells)), key=lambda index: -sum(
         len(bit_points.get(bits[0], ())) for bits in cells[index]["pins"].values()))
@@ -349,12 +361,13 @@ def main():
         target_x, target_y = place[index]
         best = None
         row_guess = min(range(len(sites.rows)), key=lambda r: abs(sites.rows[r]["y"] - (target_y - height / 2)))
-        for row_index in range(max(0, row_guess - SEARCH_ROWS), min(len(sites.rows), row_guess + SEARCH_ROWS + 1)):
+        nearby = range(max(0, row_guess - SEARCH_ROWS), min(len(sites.rows), row_guess + SEARCH_ROWS + 1))
+        for row_index in sorted(nearby, key=lambda r: abs(sites.rows[r]["y"] + height / 2 - target_y)):
             row = sites.rows[row_index]
             need = -(-width // row["step"])
             dy = abs(row["y"] + height / 2 - target_y)
             if best is not None and dy > best[0]:
-                continue
+                break
             free = sites.free[row_index]
             site_guess = int((target_x - width / 2 - row["x"]) // row["step"])
             for offset in range(0, row["count"]):
@@ -366,6 +379,9 @@ def main():
                     if best is not None and dx + dy > best[0]:
                         continue
                     if not all(free[site:site + need]):
+                        continue
+                    density_bin = ((2 * x + width) // 2 // DENSITY_BIN, (2 * row["y"] + height) // 2 // DENSITY_BIN)
+                    if pin_room[density_bin] < len(lef_pins[cell["master"]]):
                         continue
                     nets = layout.nets_over(x, row["y"], x + width, row["y"] + height)
                     level = 0
@@ -388,6 +404,8 @@ def main():
         for taken in range(site, site + need):
             sites.free[row_index][taken] = 0
         row = sites.rows[row_index]
+        pin_room[((2 * x + width) // 2 // DENSITY_BIN, (2 * row["y"] + height) // 2 // DENSITY_BIN)] -= \
+            len(lef_pins[cell["master"]])
         levels[level] += 1
         if nets:
             disturbed.update(nets)
@@ -426,6 +444,9 @@ def main():
         report.write(f"cells on sites with M1 and V1 clear and an M2 track free over every pin: {levels[1]}\n")
         report.write(f"cells on other sites: {levels[2]}\n")
         report.write(f"nets with shapes over those sites: {len(disturbed)}\n")
+        used = [key for key in pin_room if pin_room[key] != start_room.get(key, PIN_DENSITY * bin_area)]
+        peak = max(PIN_DENSITY - pin_room[key] / bin_area for key in used)
+        report.write(f"5 um bins with new cells: {len(used)}, highest signal-pin density {peak:.1f} per um2\n")
         report.write(f"distance to target (um): median {distances[len(distances) // 2]:.2f}, "
                      f"90% {distances[int(len(distances) * 0.9)]:.2f}, max {distances[-1]:.2f}\n")
     print(open(args.report).read(), end="")

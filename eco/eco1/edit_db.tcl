@@ -1,0 +1,127 @@
+# Host-table ECO, second session: the netlist change on the start database and the new cells at
+# the sites that place.py chose. Every net whose pins changed, and every net with a wire over a
+# new cell, loses its wires; the database and its DEF are written for the route (route_held.tcl).
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+set eco_dir $::env(ECO_DIR)
+read_db $::env(ECO_START)
+source [file join [file dirname [info script]] boundary.tcl]
+source [file join [file dirname [info script]] sweep.tcl]
+source $eco_dir/edits.tcl
+file mkdir $eco_dir/reports
+
+set eco_place 1
+set removed_file $eco_dir/reports/removed_cells.txt
+source [file join [file dirname [info script]] edit.tcl]
+global_connect
+check_placement -verbose
+
+# Nets with a wire over a new cell are routed again too.
+foreach net_name $eco_disturbed {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        mark_rerouted $net
+    }
+}
+
+# The new cells sit among the release's wires, which leave them too few free tracks: routed with
+# every other wire held, 1,340 nets ended with 14,601 markers after the first pass and 12,785 after
+# the second (runs/eco1.rst). So every net with a wire over a new cell or within window_margin
+# of it is routed again too, clock nets excepted. Cells and margins are binned by the micron.
+set window_margin 0.5
+set dbu [$block getDbUnitsPerMicron]
+set bin $dbu
+set margin [expr {round($window_margin * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match eco1_host_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+            dict set bins $x,$y 1
+        }
+    }
+}
+proc wire_in_window {wire} {
+    global bins bin
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
+                for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
+                    if {[dict exists $bins $x,$y]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Nets within critical_slack of a setup miss at SS keep their wires: routed again among the new
+# cells, the u_age clock-gate enable took a 13 fF detour and missed by 22.5 ps. Slack is that of
+# release 1.0's parasitics, read on the edited netlist.
+set critical_slack 75.0
+read_corner_libraries SS
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
+read_spef $::env(ECO_SPEF)
+unset_case_analysis [get_ports scan_en]
+set critical [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $critical_slack} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set critical [[$iterm getNet] getName] 1
+        }
+    }
+}
+
+set window_nets 0
+set held_critical 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" && ![dict exists $rerouted [$net getName]]
+        && [wire_in_window [$net getWire]]} {
+        if {[dict exists $critical [$net getName]]} {
+            incr held_critical
+        } else {
+            mark_rerouted $net
+            incr window_nets
+        }
+    }
+}
+puts "eco1: [dict size $bins] square microns in the window, $window_nets more nets with a wire in it,\
+    $held_critical critical nets kept, of [dict size $critical] under [format %.0f $critical_slack] ps"
+
+set rerouted_file [open $eco_dir/reports/rerouted_nets.txt w]
+dict for {name net} $rerouted {
+    puts $rerouted_file $name
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+close $rerouted_file
+puts "eco1: [dict size $rerouted] nets without wires, to be routed"
+
+# Guides for the route come from a global route of every net here, where the router counts the
+# other nets' demand too. In the route session those wires are special, which the global router
+# does not count, and its guides for them ran through full gcells: 1,200 markers were left after
+# ten passes.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_routing_alpha -clock_nets $clock_routing_alpha
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_report_file $eco_dir/reports/congestion.rpt
+write_guides $eco_dir/all.guide
+write_db $eco_dir/edited.odb
+write_def $eco_dir/edited.def

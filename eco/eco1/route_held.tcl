@@ -1,0 +1,298 @@
+# Host-table ECO, third session: routes the nets that edit_db.tcl left without wires, and holds
+# every other wire where it is. The session reads the edited layout from DEF and turns every
+# other routed net into a special net whose shapes are special wires: the routers then see them
+# as fixed shapes and route the open nets alone. Writes the routed DEF, from which splice.py
+# takes the new nets' wiring.
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+proc eco_fail {message} {
+    error "eco1: $message"
+}
+
+set eco_dir $::env(ECO_DIR)
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+
+# The second pass starts from the first pass's DEF, with the held nets that its markers named
+# released before the router runs, since a router that has run in the session keeps them as
+# special nets (DRT-0218).
+set route_pass 1
+if {[info exists ::env(ECO_ROUTE_PASS)]} {
+    set route_pass $::env(ECO_ROUTE_PASS)
+}
+proc read_names {path} {
+    set file [open $path]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    return $names
+}
+set open_nets [dict create]
+if {$route_pass == 1} {
+    read_def $eco_dir/edited.def
+    set block [ord::get_db_block]
+    foreach name [read_names $eco_dir/reports/rerouted_nets.txt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            eco_fail "no net $name in the edited DEF"
+        }
+        if {[$net getWire] ne "NULL"} {
+            eco_fail "net $name still has wires"
+        }
+        dict set open_nets $name $net
+    }
+} else {
+    read_def $eco_dir/routed_1.def
+    set block [ord::get_db_block]
+    foreach name [read_names $eco_dir/reports/routed_nets_1.txt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            eco_fail "net $name is not a routed net of the first pass"
+        }
+        dict set open_nets $name $net
+    }
+}
+
+# Every wire path becomes a special wire of the same net with the same shapes and vias.
+proc hold_net {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set boxes 0
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr boxes
+        }
+    }
+    $net setSpecial
+    odb::dbWire_destroy $wire
+    return $boxes
+}
+
+set held 0
+set held_boxes 0
+set start [clock seconds]
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [dict exists $open_nets [$net getName]]} {
+        continue
+    }
+    incr held_boxes [hold_net $net]
+    incr held
+}
+puts "eco1: $held nets held as $held_boxes special shapes in [expr {[clock seconds] - $start}] s,\
+    [dict size $open_nets] nets to route"
+
+# A special net carries no non-default rule, so the clock trunks' double spacing is kept by a
+# routing blockage beside each of their wires on the clock layers. Without it the rerouted nets
+# ran at minimum spacing along clk_root and added 7.4 fF to it.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer [lindex $clock_layers 0]] getRoutingLevel]
+set highest [[$tech findLayer [lindex $clock_layers 1]] getRoutingLevel]
+set clock_layer_names {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+        lappend clock_layer_names [$layer getName]
+    }
+}
+set ndr_blockages 0
+foreach net [expr {$route_pass == 1 ? [$block getNets] : {}}] {
+    set rule [$net getNonDefaultRule]
+    if {![$net isSpecial] || $rule eq "NULL" || [dict exists $open_nets [$net getName]]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni $clock_layer_names} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            if {$extra <= 0} {
+                continue
+            }
+            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+                [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
+            incr ndr_blockages
+        }
+    }
+}
+puts "eco1: $ndr_blockages blockages keep the non-default spacing of held clock wires"
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# guides of the open nets from the global route of every net (edit_db.tcl)
+proc read_open_guides {} {
+    global eco_dir open_nets box_guides box_guide_layers
+    set in [open $eco_dir/all.guide]
+    set out [open $eco_dir/open.guide w]
+    set keep 0
+    set count 0
+    while {[gets $in line] >= 0} {
+        if {[llength $line] == 1 && $line ni {( )}} {
+            set keep [expr {[dict exists $open_nets $line] && ![dict exists $box_guides $line]}]
+            incr count $keep
+        }
+        if {$keep} {
+            puts $out $line
+        }
+    }
+    close $in
+    dict for {name box} $box_guides {
+        puts $out "$name\n("
+        foreach layer $box_guide_layers {
+            puts $out "[join $box] $layer"
+        }
+        puts $out ")"
+        incr count
+    }
+    close $out
+    if {$count != [dict size $open_nets]} {
+        eco_fail "guides for $count of [dict size $open_nets] open nets"
+    }
+    read_guides $eco_dir/open.guide
+}
+
+
+# A held net that blocks the route loses its special wires and joins the open nets: a net with a
+# pin that has no access point (DRT-1231), at once, and a net that a marker names after the first
+# fourteen passes, in a second pass. In the first run ten shorts on M2 stayed from the 14th pass
+# to the 20th, each between a new cell's net and a held critical net over its pin.
+# The global route's guides of a clock net leave its pins uncovered here (DRT-0215, DRT-0218), so
+# a released clock net is guided by its pins' bounding box on every signal layer instead.
+set box_guides [dict create]
+set box_guide_layers {M1 M2 M3 M4 M5 M6 M7}
+proc release_net {net} {
+    global open_nets box_guides
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+        $iterm clearSpecial
+    }
+    dict set open_nets [$net getName] $net
+    if {[$net getSigType] eq "CLOCK"} {
+        set box [[lindex [$net getITerms] 0] getBBox]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        set margin 2000
+        dict set box_guides [$net getName] [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+            [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+}
+
+proc route_open {drc_report last_pass} {
+    read_open_guides
+    detailed_route -output_drc $drc_report -droute_end_iter $last_pass -verbose 1
+}
+
+if {$route_pass == 2} {
+    foreach name [read_names $eco_dir/reports/blocking_nets_1.txt] {
+        release_net [$block findNet $name]
+    }
+}
+
+set drc_report $eco_dir/reports/route_drc_$route_pass.rpt
+set last_pass [expr {$route_pass == 1 ? 14 : 64}]
+set attempt 0
+while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {route_open $drc_report $last_pass} message]
+    set route_text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_text]
+    if {![llength $stuck] || $attempt >= 3} {
+        eco_fail "detailed_route failed: $message"
+    }
+    foreach {line pin_name} $stuck {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            eco_fail "cannot find the pin $pin_name of DRT-1231"
+        }
+        set net [$iterm getNet]
+        if {[dict exists $open_nets [$net getName]]} {
+            eco_fail "the pin $pin_name of the open net [$net getName] has no access point"
+        }
+        release_net $net
+        puts "eco1: $pin_name had no access point, net [$net getName] routed again"
+    }
+}
+
+# markers, and the held nets that they name
+set drc_file [open $drc_report]
+set drc_text [read $drc_file]
+close $drc_file
+set markers [regexp -all -line {^\s*violation type:} $drc_text]
+if {$markers == 0 && [string trim $drc_text] ne ""} {
+    eco_fail "the router's report holds text but no marker that this stage can read"
+}
+set blocking [dict create]
+foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc_text] {
+    foreach {item name} [regexp -all -inline {net:(\S+)} $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+            && ![dict exists $open_nets $name]} {
+            dict set blocking $name 1
+        }
+    }
+}
+set unrouted 0
+dict for {name net} $open_nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "eco1: pass $route_pass, [dict size $open_nets] nets routed, $markers router markers,\
+    $unrouted left without wires, [dict size $blocking] held nets named by markers"
+
+set out [open $eco_dir/reports/routed_nets_$route_pass.txt w]
+puts $out [join [dict keys $open_nets] \n]
+close $out
+set out [open $eco_dir/reports/blocking_nets_$route_pass.txt w]
+puts $out [join [dict keys $blocking] \n]
+close $out
+write_def $eco_dir/routed_$route_pass.def
+if {$markers == 0 && $unrouted == 0} {
+    file copy -force $eco_dir/reports/routed_nets_$route_pass.txt $eco_dir/reports/routed_nets.txt
+    file copy -force $eco_dir/routed_$route_pass.def $eco_dir/routed.def
+} elseif {$route_pass != 1 || $unrouted || ![dict size $blocking]} {
+    eco_fail "the route of the open nets is not clean"
+}

@@ -86,15 +86,19 @@ the `[frozen]` table and goals on the change's size.
 State of this commit (`runs/eco1.rst`):
 
 - closed: the patches; the bench run `surplus`, which fails on release 1.0's RTL and passes on
-  release 1.1's; sign-off's function checks on the patched copy (`make eco1_function`: bench 16
-  of 16, coverage 99.26% and 98.96%, mutants 96.7% and 100% in control, one survivor in the new
-  search left open), and the same bench on 1.0's RTL failing 5 of its 12 runs; the gate-level
-  change (1,045 cells added, 343 removed, no flop), timed at SS on release 1.0's placed database
-  (changed paths +33.7 ps and better, the block as before); its equivalence with release 1.0's
-  synthesized netlist patched the same way (6 of 6);
-- open: routing the changed nets. Three routes on the full database did not converge (the last
-  at 12,227 violations after three passes), so there is no ECO database, no sign-off of
-  `waterbuck_dpc_eco1`, no release run and no 1.1 column in the targets table yet.
+  release 1.1's; the model's check of the order in which the host table hands out entries, in
+  every run; sign-off's function checks on the patched copy (`make eco1_function`: bench 16 of
+  16, coverage 99.26% and 98.96%, mutants 96.7% and 100% in control, the one survivor shown
+  equivalent at the pins), and the same bench on 1.0's RTL failing 5 of its 12 runs; the
+  gate-level change (1,045 cells added, 343 removed, no flop) and its equivalence with release
+  1.0's synthesized netlist patched the same way (6 of 6);
+- closed: a clean route of the change on release 1.0's database with every other wire held
+  (5,156 nets, 0 markers), once the new cells were spread to at most 15 signal pins per um2;
+- open: that route missed setup at SS by 22.5 ps after the threshold-voltage repair, on a window
+  net that took a detour. The route now keeps critical nets and the clock trunks' spacing, and
+  releases the kept nets that block a new cell's pins in a second pass; its result, the views, the
+  sign-off of `waterbuck_dpc_eco1`, the release run and the 1.1 column of the targets table are
+  still to come, so release 1.1 is not signed off.
 
 ## RTL freeze
 
