@@ -7,8 +7,8 @@ holds the entry now (``doc/interface.rst``, review rows E1 to E4 in ``doc/design
 The entry generation toggles at every free, and the host table's free list searches upward from
 the entry it handed out last. The change is an ECO on release 1.0's routed database before fill,
 by the scripts in ``eco/eco1/`` and the targets in ``eco/eco1/eco1.mk``. This record covers the
-runs of 22 December on commits 14107b1 and 0ea6f3a. The ECO database is not routed yet, so
-release 1.1 is not signed off.
+runs of 22 and 23 December on commits 14107b1 to 8edb785. The ECO database is routed clean but
+misses setup at SS, so release 1.1 is not signed off.
 
 Release 1.0 rebuilt
 -------------------
@@ -244,6 +244,52 @@ the first pass's DEF is read again, the nets that its markers name lose their sp
 the router runs on that layout. Releasing them in the same session failed, because a router that
 has run keeps them as special nets (``DRT-0218 Guide is not connected to design``).
 
+The second pass released nine nets (one of them the gated clock
+``u_tracker.g_bank[2].g_used.u_bank.u_marked.gated_clk_clone_7``, guided by its pins' bounding
+box) and ended clean: 204, 12, 9, 2, 2, 1, 1 and 0 violations, 4,207 nets, 15 minutes, 29.0 GB.
+``splice.py`` put the 4,207 nets into the edited DEF, and the merged database has no antenna and
+no open net.
+
+Timing after the route
+----------------------
+
+Extraction and release 1.0's threshold-voltage repair (``flow/10_extract.tcl``,
+``flow/10_eco.tcl``) on the two clean routes, worst slack in ps from the stage's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - setup SS before repair
+     - setup SS after
+     - hold FF after
+     - swaps to SLVT
+   * - 5,156 nets, no net kept
+     - -78.3
+     - -22.5 (``u_age`` clock-gate enables, seven endpoints)
+     - +1.5
+     - 79 for setup, 86 slow-net drivers
+   * - 4,207 nets, critical nets kept, second pass
+     - -259.6
+     - -96.0 (``u_free.cand_index[0]`` D, three endpoints)
+     - +1.9
+     - 214 for setup, 96 slow-net drivers
+
+No delay cell was inserted in either. The second route's misses are on the change's own path from
+``cand_valid`` through the rotating search to the candidate index::
+
+     fanout  cap(fF)  slew  delay   time
+        3     30.2   248.6  112.1   724.7 v eco1_host_223/Y (AO21x1_ASAP7_75t_SL)
+        6     22.9   232.1  106.3   927.2 ^ eco1_host_229/Y (NOR2x1_ASAP7_75t_SL)
+        1     25.3   289.4  168.7  1095.9 ^ eco1_host_531/Y (AND5x1_ASAP7_75t_SL)
+                                         -96.0   slack (VIOLATED)
+
+Single-load nets of 25 to 30 fF are well over 100 um of wire. The search's cells were spread by
+the density bound up to 20 um from their targets, and their nets then went round the 958 kept
+nets. With placement parasitics the same path had +50.2 ps. The next attempt places the search
+tree's cells as a group (their targets from the tree, not from the loads) and bounds each new
+net's length in the site search, and times the routed database before the repair.
+
 Bench
 -----
 
@@ -334,6 +380,8 @@ eco1_old_rtl`` were running on the machine at the same time, so this is not an i
 Not run
 -------
 
-The ECO database was not routed, so nothing after the route ran: extraction, repair, the timing
-report, fill, views, sign-off of ``waterbuck_dpc_eco1``, the scan shift and the measurements.
-The bench has not run on an ECO netlist.
+The ECO database misses setup at SS (listed in ``signoff/pending``), so fill, views, sign-off of
+``waterbuck_dpc_eco1``, the scan shift and the measurements were not run on it, and no goal was
+judged. The bench has not run on an ECO netlist. The route stages in this record were run by hand
+in the order of ``eco/eco1/eco1.mk`` on commit 8edb785 and its successor; ``make eco1_eco`` has
+not run them from a clean build.

@@ -94,9 +94,12 @@ State of this commit (`runs/eco1.rst`):
   1.0's synthesized netlist patched the same way (6 of 6);
 - closed: a clean route of the change on release 1.0's database with every other wire held
   (5,156 nets, 0 markers), once the new cells were spread to at most 15 signal pins per um2;
-- open: that route missed setup at SS by 22.5 ps after the threshold-voltage repair, on a window
-  net that took a detour. The route now keeps critical nets and the clock trunks' spacing, and
-  releases the kept nets that block a new cell's pins in a second pass; its result, the views, the
+- closed: a second clean route (4,207 nets, 0 markers, no antenna, no open net) that keeps the
+  nets within 75 ps of a miss and the clock trunks' spacing, and releases in a second pass the
+  kept nets that blocked new cells' pins;
+- open: setup at SS. After the threshold-voltage repair the first clean route missed by 22.5 ps
+  (a detoured window net) and the second by 96.0 ps, on the change's own candidate-index path,
+  whose spread cells and rerouted nets carry up to 30 fF (`signoff/pending`). Fill, views, the
   sign-off of `waterbuck_dpc_eco1`, the release run and the 1.1 column of the targets table are
   still to come, so release 1.1 is not signed off.
 
