@@ -166,6 +166,12 @@ again:
      - 0
      - 0
      - 6.48 um, 19.91 um
+   * - the same, targets relaxed again around the placed cells every 25 cells
+     - 184
+     - 860
+     - 1
+     - 2
+     - 4.10 um, 19.07 um
 
 Packed beside their loads, the graded placement raised the signal pins in the densest 5 um bins
 from 13.7 to 32.4 per um2 and filled the free sites there (97% of the bin covered), where 99% of
@@ -174,6 +180,14 @@ now keeps every 5 um bin at 15 signal pins per um2 at most, counting the start c
 looks up to 120 rows away: the change then spreads over 58 bins. Timed as before on the edited
 database with placement parasitics, the changed paths kept their margins at SS: the generation
 clock-gate enables +15.1 ps, the candidate index +50.2 ps, every other group +87 ps or more.
+
+The cells are legalised one at a time, those with boundary pins first, and the targets were set
+once, from the unplaced change. The search tree's inner cells have no boundary pin, so they came
+late, when the room near their targets was taken, and landed 8 to 10 um from them while their
+neighbours were already fixed elsewhere (``eco1_host_206``, ``_551``, ``_580`` and ``_531`` on the
+candidate path that the second route missed). ``place.py`` now fixes each cell where it lands and,
+every 25 cells, relaxes the unplaced cells' targets around the placed ones for 30 rounds. The
+half-perimeter of the change's nets fell from 17,054 to 14,351 um (``place_report.txt``).
 
 Routing
 -------
@@ -226,6 +240,17 @@ The routes in this form, all on ``10_eco.odb`` with the same change:
      - 4,198
      - 12,246, 3,589, 2,845, 693 ... 10 from the 14th pass on
      - ten shorts on M2 between new nets and kept nets over their pins
+   * - the same, guides of the 594 open nets that leave their pins' box by over 2 um replaced by
+       that box
+     - 4,198
+     - 80,483, 13,702, 9,948, 6,753
+     - stopped (about ten minutes a pass)
+   * - cells relaxed again (``place.py``), the box only for the 98 such nets under 200 ps at SS
+       with the global route's wires
+     - 4,292
+     - 18,228, 3,607, 2,772, 727, 283 ... 11 after 14 passes; second pass 421, 39, 33, 17, 9
+       ... 1 from its 9th iteration to its 20th; third pass 56, 2, 1, 1, 0
+     - clean: 4,301 nets, 0 markers, no antenna, no open net
 
 Packed beside their loads, the new cells left the router too few tracks, and the violations that
 stayed were shorts and spacing among the routed nets themselves inside the window around the new
@@ -250,11 +275,32 @@ box) and ended clean: 204, 12, 9, 2, 2, 1, 1 and 0 violations, 4,207 nets, 15 mi
 ``splice.py`` put the 4,207 nets into the edited DEF, and the merged database has no antenna and
 no open net.
 
+That route missed setup by 96.0 ps after the repair on the change's own candidate path (next
+section), whose nets had 25 to 30 fF on pins about 25 um apart. Its guides were the cause: the
+global route of every net in ``edit_db.tcl`` starts from no wires, sees its own fresh demand
+around the new cells, and sends nets far round; ``eco1_host_net_450``, with pins between y = 61 and
+79 um, was guided down to y = 19.5 um and back, and 629 of the 4,081 open nets had guides more than
+40 um outside their pins' bounding box. Guiding all 594 nets that leave that box by more than 2 um
+by the box itself (widened by 2 um, M1 to M7) crowded the router into the region that the global
+route had avoided: 6,753 markers after four passes of about ten minutes each, and the run was
+stopped. The next route guided by their box only the detoured nets whose driver has less than
+200 ps at SS with the global route's wires (``reports/open_net_slack.txt``, written by
+``edit_db.tcl``), 98 nets, on the cells placed again with relaxed targets (previous section).
+Its first pass ended at 11 markers, eight of them against held nets. Its second pass came down
+to one marker by its 11th iteration and then spent more than 30 minutes on one worker in its
+58th; it was stopped, and a later pass now ends after 20 iterations. Run again that way, the
+second pass ended at one short on M2 between the held net ``net12283`` and the new net
+``eco1_host_net_829``. A third pass releases the held nets that the second pass's markers name and
+destroys the wires of the open nets that they name: it ended clean after five iterations. The
+merged database has 4,301 routed nets, no antenna and no open net.
+
 Timing after the route
 ----------------------
 
 Extraction and release 1.0's threshold-voltage repair (``flow/10_extract.tcl``,
-``flow/10_eco.tcl``) on the two clean routes, worst slack in ps from the stage's own report:
+``flow/10_eco.tcl``) on the three clean routes, worst slack in ps from the stage's own report
+(``logs/10_eco.log``). On release 1.0's own routed database the same repair had read -27.1 before
+and +0.3 after at SS, +5.4 ps of hold at FF, and it runs here on that repaired database.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +320,13 @@ Extraction and release 1.0's threshold-voltage repair (``flow/10_extract.tcl``,
      - -96.0 (``u_free.cand_index[0]`` D, three endpoints)
      - +1.9
      - 214 for setup, 96 slow-net drivers
+   * - 4,301 nets, cells relaxed again, box guides for 98 critical detoured nets, three passes
+     - -21.9
+     - +7.2
+     - +2.0
+     - 8 for setup, 5 slow-net drivers
 
-No delay cell was inserted in either. The second route's misses are on the change's own path from
+No delay cell was inserted in any. The second route's misses are on the change's own path from
 ``cand_valid`` through the rotating search to the candidate index::
 
      fanout  cap(fF)  slew  delay   time
@@ -284,11 +335,11 @@ No delay cell was inserted in either. The second route's misses are on the chang
         1     25.3   289.4  168.7  1095.9 ^ eco1_host_531/Y (AND5x1_ASAP7_75t_SL)
                                          -96.0   slack (VIOLATED)
 
-Single-load nets of 25 to 30 fF are well over 100 um of wire. The search's cells were spread by
-the density bound up to 20 um from their targets, and their nets then went round the 958 kept
-nets. With placement parasitics the same path had +50.2 ps. The next attempt places the search
-tree's cells as a group (their targets from the tree, not from the loads) and bounds each new
-net's length in the site search, and times the routed database before the repair.
+Single-load nets of 25 to 30 fF are far more wire than the 25 um between their pins. The
+search's inner cells had landed up to 10 um from their targets, and the global route's guides
+sent their nets round the block (previous section). With placement parasitics the same path had
++50.2 ps. With the cells placed again and those guides bounded, the third clean route missed by
+21.9 ps before the repair, and eight swaps to SLVT for setup and five on slow nets left +7.2 ps.
 
 Bench
 -----

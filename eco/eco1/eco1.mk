@@ -106,8 +106,10 @@ $(ECO1_WORK)/routed.def: $(ECO1_STAMPS)/route
 	rm -f $@
 	ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=1 \
 	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_1.log eco/eco1/route_held.tcl
-	test -f $@ || ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=2 \
-	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_2.log eco/eco1/route_held.tcl
+	for pass in 2 3; do \
+	    test -f $@ || ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=$$pass \
+	        $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_$$pass.log eco/eco1/route_held.tcl || exit 1; \
+	done
 	test -f $@
 
 # their wiring in the edited layout, read back into a database

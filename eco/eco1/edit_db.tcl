@@ -123,5 +123,30 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $eco_dir/reports/congestion.rpt
 write_guides $eco_dir/all.guide
+
+# Slack at SS of each open net's driver with the global route's wires, for route_held.tcl, which
+# guides a critical open net by its pins' box when that route sends it far round. The held nets
+# take their global route's wires here too, which is longer than their real wires where the route
+# detours, so the estimate errs towards calling a net critical.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+set open_slack [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $rerouted [[$iterm getNet] getName]]} {
+        continue
+    }
+    set slack [get_property $pin slack_max]
+    set name [[$iterm getNet] getName]
+    if {$slack ne "" && $slack < 1e29 && (![dict exists $open_slack $name] || $slack < [dict get $open_slack $name])} {
+        dict set open_slack $name $slack
+    }
+}
+set slack_file [open $eco_dir/reports/open_net_slack.txt w]
+dict for {name net} $rerouted {
+    puts $slack_file "$name [expr {[dict exists $open_slack $name] ? [format %.1f [dict get $open_slack $name]] : {inf}}]"
+}
+close $slack_file
 write_db $eco_dir/edited.odb
 write_def $eco_dir/edited.def

@@ -26,7 +26,14 @@ ACCESS_PENALTY = 1000  # dbu of distance that a clear run may lie further away t
 UNCLEAR_PENALTY = 8000  # and an open run further away than a blocked one
 VIA_HALF = 27  # half the M2 landing of a pin via, dbu
 DENSITY_BIN = 5000  # dbu
-PIN_DENSITY = 15.0  # signal pins per um2 in a bin, old and new cells together
+PIN_DENSITY = 15.0
+# Cells are placed one at a time, and each placed cell is fixed where it landed. Targets taken
+# once from the unplaced change left the search tree's inner cells, which have no boundary pin
+# and so come late, up to 10 um from cells already placed. So every RETARGET_EVERY placed cells
+# the unplaced cells' targets are relaxed again around the placed ones: the change's half-perimeter
+# fell from 17,054 to 14,351 um, the median distance to target from 6.5 to 4.1 um.
+RETARGET_EVERY = 25
+RETARGET_ROUNDS = 30  # signal pins per um2 in a bin, old and new cells together
 
 
 def fail(message):
@@ -265,6 +272,29 @@ class Sites:
                 self.free[index][site] = 0
 
 
+def relax(cells, place, fixed, bit_points, net_pins, rounds):
+    # each cell moves to the mean of its neighbours; boundary points and placed cells stay
+    for _ in range(rounds):
+        for index, cell in enumerate(cells):
+            if index in fixed:
+                continue
+            total_x = total_y = 0.0
+            count = 0
+            for bits in cell["pins"].values():
+                bit = bits[0]
+                for point in bit_points.get(bit, ()):
+                    total_x += 4 * point[0]
+                    total_y += 4 * point[1]
+                    count += 4
+                for other, _, _ in net_pins[bit]:
+                    if other != index:
+                        total_x += place[other][0]
+                        total_y += place[other][1]
+                        count += 1
+            if count:
+                place[index] = [total_x / count, total_y / count]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -321,23 +351,9 @@ def main():
     all_points = [point for points in bit_points.values() for point in points]
     center = (sum(p[0] for p in all_points) / len(all_points), sum(p[1] for p in all_points) / len(all_points))
     place = [list(center) for _ in cells]
-    for _ in range(200):
-        for index, cell in enumerate(cells):
-            total_x = total_y = 0.0
-            count = 0
-            for bits in cell["pins"].values():
-                bit = bits[0]
-                for point in bit_points.get(bit, ()):
-                    total_x += 4 * point[0]
-                    total_y += 4 * point[1]
-                    count += 4
-                for other, _, _ in net_pins[bit]:
-                    if other != index:
-                        total_x += place[other][0]
-                        total_y += place[other][1]
-                        count += 1
-            if count:
-                place[index] = [total_x / count, total_y / count]
+    fixed = set()
+    relax(cells, place, fixed, bit_points, net_pins, 200)
+    first_target = [list(p) for p in place]
 
     # The sites beside the loads would take most of the change: packed there, it raised the signal
     # pins in a 5 um bin to 32 per um2 where the whole block peaks at 17 (99% of bins below), and the
@@ -411,6 +427,10 @@ def main():
             disturbed.update(nets)
         distance = abs(x + width / 2 - target_x) + abs(row["y"] + height / 2 - target_y)
         results.append((cell, x, row["y"], row["orient"], distance, sorted(nets)))
+        place[index] = [x + width / 2, row["y"] + height / 2]
+        fixed.add(index)
+        if len(fixed) % RETARGET_EVERY == 0:
+            relax(cells, place, fixed, bit_points, net_pins, RETARGET_ROUNDS)
 
     # edits for the database session
     with open(args.edits, "w") as edits:
@@ -438,6 +458,11 @@ def main():
         edits.write("}\n")
 
     distances = sorted(result[4] / layout.dbu for result in results)
+    wire = 0.0
+    for bit, pins in net_pins.items():
+        xs = [place[cell][0] for cell, _, _ in pins] + [p[0] for p in bit_points.get(bit, ())]
+        ys = [place[cell][1] for cell, _, _ in pins] + [p[1] for p in bit_points.get(bit, ())]
+        wire += (max(xs) - min(xs) + max(ys) - min(ys)) / layout.dbu
     with open(args.report, "w") as report:
         report.write(f"cells placed: {len(results)}\n")
         report.write(f"cells on sites with M1, V1 and M2 clear: {levels[0]}\n")
@@ -447,6 +472,7 @@ def main():
         used = [key for key in pin_room if pin_room[key] != start_room.get(key, PIN_DENSITY * bin_area)]
         peak = max(PIN_DENSITY - pin_room[key] / bin_area for key in used)
         report.write(f"5 um bins with new cells: {len(used)}, highest signal-pin density {peak:.1f} per um2\n")
+        report.write(f"half-perimeter of the change's nets: {wire:.0f} um\n")
         report.write(f"distance to target (um): median {distances[len(distances) // 2]:.2f}, "
                      f"90% {distances[int(len(distances) * 0.9)]:.2f}, max {distances[-1]:.2f}\n")
     print(open(args.report).read(), end="")

@@ -18,10 +18,12 @@ foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
 
-# The second pass starts from the first pass's DEF, with the held nets that its markers named
+# A later pass starts from the previous pass's DEF, with the held nets that its markers named
 # released before the router runs, since a router that has run in the session keeps them as
-# special nets (DRT-0218).
+# special nets (DRT-0218), and with the wires of the open nets that they named destroyed, so that
+# those are routed afresh. The third pass is the last.
 set route_pass 1
+set last_route_pass 3
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
     set route_pass $::env(ECO_ROUTE_PASS)
 }
@@ -46,12 +48,13 @@ if {$route_pass == 1} {
         dict set open_nets $name $net
     }
 } else {
-    read_def $eco_dir/routed_1.def
+    set previous [expr {$route_pass - 1}]
+    read_def $eco_dir/routed_$previous.def
     set block [ord::get_db_block]
-    foreach name [read_names $eco_dir/reports/routed_nets_1.txt] {
+    foreach name [read_names $eco_dir/reports/routed_nets_$previous.txt] {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial]} {
-            eco_fail "net $name is not a routed net of the first pass"
+            eco_fail "net $name is not a routed net of pass $previous"
         }
         dict set open_nets $name $net
     }
@@ -146,23 +149,99 @@ puts "eco1: $ndr_blockages blockages keep the non-default spacing of held clock 
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# guides of the open nets from the global route of every net (edit_db.tcl)
+# Guides of the open nets come from the global route of every net (edit_db.tcl). That route
+# starts from no wires, so around the new cells it sees its own fresh demand and sends nets far
+# round: in the second route 629 of 4,081 open nets had guides more than 40 um outside their pins'
+# bounding box, and the change's own candidate path got nets of 25 to 30 fF on pins 25 um apart
+# (eco1_host_net_450 went 40 um south and back). A net whose guides leave its pins' bounding box by
+# more than detour_limit, and whose driver has less than box_slack ps at SS with the global
+# route's wires (reports/open_net_slack.txt), is guided by that box, widened by box_margin, on
+# every signal layer instead; the router then finds its path among the held wires that it sees.
+# Boxes for all 594 such nets, whatever their slack, left 6,753 markers after four passes, where
+# the global route's guides had left 693. The estimate reads high: the candidate path, which the
+# second route missed by 259.6 ps before the repair, has +129.6 ps on it with the cells placed
+# again and a guide that stays in its box.
+set detour_limit 2000
+set box_margin 2000
+set box_slack 200.0
+set open_slack [dict create]
+foreach line [read_names $eco_dir/reports/open_net_slack.txt] {
+    set split [string last " " $line]
+    if {$split < 1} {
+        eco_fail "cannot read the slack line '$line'"
+    }
+    set value [string range $line [expr {$split + 1}] end]
+    if {$value ne "inf" && ![string is double -strict $value]} {
+        eco_fail "cannot read the slack line '$line'"
+    }
+    dict set open_slack [string range $line 0 [expr {$split - 1}]] $value
+}
+proc pin_box {net} {
+    set x1 {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        if {$x1 eq {}} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        } else {
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+    }
+    if {$x1 eq {}} {
+        eco_fail "net [$net getName] has no pin"
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+proc widened {box margin} {
+    lassign $box x1 y1 x2 y2
+    return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
 proc read_open_guides {} {
-    global eco_dir open_nets box_guides box_guide_layers
+    global eco_dir open_nets box_guides box_guide_layers detour_limit box_margin open_slack box_slack
     set in [open $eco_dir/all.guide]
-    set out [open $eco_dir/open.guide w]
-    set keep 0
-    set count 0
+    set guides [dict create]
+    set name {}
     while {[gets $in line] >= 0} {
         if {[llength $line] == 1 && $line ni {( )}} {
-            set keep [expr {[dict exists $open_nets $line] && ![dict exists $box_guides $line]}]
-            incr count $keep
-        }
-        if {$keep} {
-            puts $out $line
+            set name {}
+            if {[dict exists $open_nets $line] && ![dict exists $box_guides $line]} {
+                set name $line
+            }
+        } elseif {$name ne {} && [llength $line] == 5} {
+            dict lappend guides $name $line
         }
     }
     close $in
+    set out [open $eco_dir/open.guide w]
+    set detoured [open $eco_dir/reports/detoured_guides.txt w]
+    set count 0
+    set boxed 0
+    dict for {name rects} $guides {
+        lassign [widened [pin_box [dict get $open_nets $name]] $detour_limit] x1 y1 x2 y2
+        set inside 1
+        foreach rect $rects {
+            lassign $rect rx1 ry1 rx2 ry2
+            if {$rx1 < $x1 || $ry1 < $y1 || $rx2 > $x2 || $ry2 > $y2} {
+                set inside 0
+                break
+            }
+        }
+        set slack inf
+        if {[dict exists $open_slack $name]} {
+            set slack [dict get $open_slack $name]
+        }
+        if {$inside || $slack eq "inf" || $slack >= $box_slack} {
+            puts $out "$name\n(\n[join $rects \n]\n)"
+            incr count
+        } else {
+            puts $detoured $name
+            dict set box_guides $name [widened [pin_box [dict get $open_nets $name]] $box_margin]
+            incr boxed
+        }
+    }
+    close $detoured
     dict for {name box} $box_guides {
         puts $out "$name\n("
         foreach layer $box_guide_layers {
@@ -172,6 +251,8 @@ proc read_open_guides {} {
         incr count
     }
     close $out
+    puts "eco1: $boxed open nets under $box_slack ps whose global-route guides leave their pins' box\
+        by more than [expr {$detour_limit / 1000.0}] um are guided by that box"
     if {$count != [dict size $open_nets]} {
         eco_fail "guides for $count of [dict size $open_nets] open nets"
     }
@@ -221,14 +302,25 @@ proc route_open {drc_report last_pass} {
     detailed_route -output_drc $drc_report -droute_end_iter $last_pass -verbose 1
 }
 
-if {$route_pass == 2} {
-    foreach name [read_names $eco_dir/reports/blocking_nets_1.txt] {
+if {$route_pass > 1} {
+    foreach name [read_names $eco_dir/reports/blocking_nets_$previous.txt] {
         release_net [$block findNet $name]
+    }
+    foreach name [read_names $eco_dir/reports/stubborn_nets_$previous.txt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![dict exists $open_nets $name]} {
+            eco_fail "net $name of pass $previous's markers is not an open net"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 
+# In the fourth route the second pass came down to one marker by its 11th iteration, stayed
+# there, and spent over 30 minutes on one worker in its 58th; 20 iterations end a later pass.
 set drc_report $eco_dir/reports/route_drc_$route_pass.rpt
-set last_pass [expr {$route_pass == 1 ? 14 : 64}]
+set last_pass [expr {$route_pass == 1 ? 14 : 20}]
 set attempt 0
 while 1 {
     incr attempt
@@ -265,12 +357,15 @@ if {$markers == 0 && [string trim $drc_text] ne ""} {
     eco_fail "the router's report holds text but no marker that this stage can read"
 }
 set blocking [dict create]
+set stubborn [dict create]
 foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc_text] {
     foreach {item name} [regexp -all -inline {net:(\S+)} $names] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
             && ![dict exists $open_nets $name]} {
             dict set blocking $name 1
+        } elseif {[dict exists $open_nets $name]} {
+            dict set stubborn $name 1
         }
     }
 }
@@ -281,7 +376,7 @@ dict for {name net} $open_nets {
     }
 }
 puts "eco1: pass $route_pass, [dict size $open_nets] nets routed, $markers router markers,\
-    $unrouted left without wires, [dict size $blocking] held nets named by markers"
+    $unrouted left without wires, [dict size $blocking] held and [dict size $stubborn] open nets named by markers"
 
 set out [open $eco_dir/reports/routed_nets_$route_pass.txt w]
 puts $out [join [dict keys $open_nets] \n]
@@ -289,10 +384,13 @@ close $out
 set out [open $eco_dir/reports/blocking_nets_$route_pass.txt w]
 puts $out [join [dict keys $blocking] \n]
 close $out
+set out [open $eco_dir/reports/stubborn_nets_$route_pass.txt w]
+puts $out [join [dict keys $stubborn] \n]
+close $out
 write_def $eco_dir/routed_$route_pass.def
 if {$markers == 0 && $unrouted == 0} {
     file copy -force $eco_dir/reports/routed_nets_$route_pass.txt $eco_dir/reports/routed_nets.txt
     file copy -force $eco_dir/routed_$route_pass.def $eco_dir/routed.def
-} elseif {$route_pass != 1 || $unrouted || ![dict size $blocking]} {
+} elseif {$route_pass == $last_route_pass || $unrouted || ![dict size $blocking] && ![dict size $stubborn]} {
     eco_fail "the route of the open nets is not clean"
 }
