@@ -61,7 +61,7 @@ early: $(FLOW_BUILD)/6_place.odb
 PICTURE_DB ?= $(FLOW_BUILD)/6_place.odb
 PICTURE ?= doc/layout.png
 picture:
-	LAYOUT_DB=$(PICTURE_DB) LAYOUT_DUMP=$(FLOW_BUILD)/layout_dump.txt \
+	LAYOUT_DB=$(PICTURE_DB) LAYOUT_DUMP=$(FLOW_BUILD)/layout_dump.txt $(if $(PICTURE_MARK),LAYOUT_MARK='$(PICTURE_MARK)') \
 	    openroad -no_init -no_splash -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(FLOW_BUILD)/layout_dump.txt $(PICTURE) 400
 

@@ -298,7 +298,7 @@ Timing after the route
 ----------------------
 
 Extraction and release 1.0's threshold-voltage repair (``flow/10_extract.tcl``,
-``flow/10_eco.tcl``) on the three clean routes, worst slack in ps from the stage's own report
+``flow/10_eco.tcl``) on the clean routes, worst slack in ps from the stage's own report
 (``logs/10_eco.log``). On release 1.0's own routed database the same repair had read -27.1 before
 and +0.3 after at SS, +5.4 ps of hold at FF, and it runs here on that repaired database.
 
@@ -325,6 +325,22 @@ and +0.3 after at SS, +5.4 ps of hold at FF, and it runs here on that repaired d
      - +7.2
      - +2.0
      - 8 for setup, 5 slow-net drivers
+   * - the same database with the start technology's resistances (``tech_rc.tcl``)
+     - -57.6
+     - +0.4 (``u_tracker.u_look.q[28]`` to ``u_tracker.result_free``)
+     - +4.8
+     - 24 for setup, 32 slow-net drivers
+
+The first four rows were extracted from a database without the technology's resistances, and
+are optimistic. Release 1.0's flow sets layer and via resistances with ``set_layer_rc`` (the
+platform's ``setRC.tcl``, sourced in ``flow/8_cts.tcl``), and its database keeps them in its
+technology, where the extraction reads the via resistances (17.2 ohm a cut on V1 to V3). The
+ECO's database is read from LEF and DEF in ``merge.tcl``, which carry none. The third route's
+first extraction had 487,901 RC segments where release 1.0's had 705,945, and the median
+unchanged net had 0.39 of its release 1.0 resistance at equal capacitance. ``tech_rc.tcl`` now
+lists the start database's values and ``merge.tcl`` sets them again: 99.7% of the 71,053 unchanged
+nets then have release 1.0's resistance exactly, and the repair left +0.4 ps at SS (release 1.0:
++0.3) and +4.8 ps of hold at FF (release 1.0: +5.4).
 
 No delay cell was inserted in any. The second route's misses are on the change's own path from
 ``cand_valid`` through the rotating search to the candidate index::
@@ -338,8 +354,61 @@ No delay cell was inserted in any. The second route's misses are on the change's
 Single-load nets of 25 to 30 fF are far more wire than the 25 um between their pins. The
 search's inner cells had landed up to 10 um from their targets, and the global route's guides
 sent their nets round the block (previous section). With placement parasitics the same path had
-+50.2 ps. With the cells placed again and those guides bounded, the third clean route missed by
-21.9 ps before the repair, and eight swaps to SLVT for setup and five on slow nets left +7.2 ps.
++50.2 ps. With the cells placed again and those guides bounded, and the resistances set, the
+third clean route missed by 57.6 ps before the repair, and 24 swaps to SLVT for setup and 32 on
+slow nets left +0.4 ps.
+
+Sign-off of the third route
+---------------------------
+
+On the third route's database (with the resistances set, after the repair), fill (``flow/11_finish.tcl``,
+44 s) and the five view sessions ran, and ``make eco1_scan_test`` passed 32 of 32 (flush and load
+of every chain). ``signoff run signoff/waterbuck_dpc_eco1.toml --record --out
+build/signoff/eco1_full`` ran on it; its first groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, rebuilt, size, structure, design, equiv, placement, crossings, grid, frozen, parasitics, corners
+     - pass (frozen 7 of 7, equiv 6 of 6)
+   * - slack
+     - every setup and hold item met in both modes at every corner; the one failing item is the
+       pending row for setup, which nothing fails under any more
+   * - electrical
+     - fail: 20 pins over the slew limit at SS (12 at TT, 9 at FF), worst ``place14838/A`` 568.2
+       ps against 320
+   * - lvs (in a run on the database before the resistances were set, same wires)
+     - fail: five shorts, ``_00896_`` to ``net15530``, ``_19916_`` to ``eco1_host_net_491``,
+       ``_00862_`` to ``net15527``, ``eco1_host_net_1085`` to ``net15985``, ``_20125_`` to
+       ``eco1_host_net_1102``
+
+The slew misses are on window nets that the route opened and sent down to M2 and M3: the net
+from ``place14839`` (a BUFx6f, already SLVT) to ``place14837`` and ``place14838`` runs 144 um from
+y = 168 um to y = 24 um, and its loads saw 568 ps; the others are the output register's D inputs
+(``u_tracker.u_out.q[502]`` and 11 more, up to 379 ps) and three gates. The threshold-voltage
+repair had already swapped the drivers of the 37 nets over 288 ps.
+
+Each short is between an open net and a held one, and none was in the router's reports. Two were
+read in the spliced DEF: the open net ``_00862_`` has a VIA23 at (95.553, 95.229) um on the held
+net ``net15527``'s M2 wire, which the route session held as a special wire; and the open net
+``eco1_host_net_491``'s VIA34 landing overlaps by 1 nm a patch (``RECT``) of the held net
+``_19916_``. ``route_held.tcl`` turns each held wire into special shapes by walking its paths
+(``dbWirePathItr``), which yields no patch, so the router never saw the patches that the spliced
+layout keeps. The other three were not found among wire and via shapes. ``eco/eco1/shorts.py`` now
+checks every clean pass: it splices the pass's DEF, puts every open net's shapes and every other
+net's on their layers, and lists the pairs that overlap or abut; the nets of each short join the
+next pass, a held one released and an open one routed afresh (up to five passes). Run on the
+third route's spliced DEF it finds the two shorts above and no other pair.
+
+Fourth route
+------------
+
+``edit_db.tcl`` now also keeps the wires of window nets with release 1.0 slew over 200 ps at any
+pin, and of nets whose pins span more than 50 um: 928 such nets of the window's 2,950 keep
+their wires, and 3,364 nets are open. Its first pass: 10,642, 5,457, 4,817, 3,094, 2,617, 2,153,
+1,825 and 1,642 markers after eight iterations, where the third route had 77 at that point.
 
 Bench
 -----
@@ -431,8 +500,10 @@ eco1_old_rtl`` were running on the machine at the same time, so this is not an i
 Not run
 -------
 
-The ECO database misses setup at SS (listed in ``signoff/pending``), so fill, views, sign-off of
-``waterbuck_dpc_eco1``, the scan shift and the measurements were not run on it, and no goal was
-judged. The bench has not run on an ECO netlist. The route stages in this record were run by hand
-in the order of ``eco/eco1/eco1.mk`` on commit 8edb785 and its successor; ``make eco1_eco`` has
-not run them from a clean build.
+The full sign-off of ``waterbuck_dpc_eco1`` has not finished on any ECO database: the run on the
+third route was read up to its failing groups above, and its later groups (drc, lvs with the
+resistances set, power, IR, the bench, coverage, mutants and the gate-level simulation on the ECO
+netlist) are not in this record. ``make eco1_measure`` has run only on a database without the
+resistances, so its clock figures are not recorded. No goal was judged. The route stages in this
+record were run by hand in the order of ``eco/eco1/eco1.mk``; ``make eco1_eco`` has not run them
+from a clean build.

@@ -1,5 +1,6 @@
 # Writes the die, macros, standard cells (by kind) and pins of a database
-# for scripts/layout_picture.py: LAYOUT_DB in, LAYOUT_DUMP out
+# for scripts/layout_picture.py: LAYOUT_DB in, LAYOUT_DUMP out. Cells whose names match the
+# glob LAYOUT_MARK, if it is set, are of the kind "marked".
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set out [open $::env(LAYOUT_DUMP) w]
@@ -13,7 +14,9 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[$master isCore] && ![$master isFiller]} {
         set cell [$master getName]
-        if {[regexp {^(SDF|DFF)} $cell]} {
+        if {[info exists ::env(LAYOUT_MARK)] && [string match $::env(LAYOUT_MARK) [$inst getName]]} {
+            set kind marked
+        } elseif {[regexp {^(SDF|DFF)} $cell]} {
             set kind flop
         } elseif {[regexp {^ICG} $cell]} {
             set kind gate

@@ -1,5 +1,6 @@
 """Draws the block from scripts/layout_dump.tcl's listing as a PNG: macros grey,
-flops blue, combinational logic green, buffers orange, clock gates red, pins black.
+flops blue, combinational logic green, buffers orange, clock gates red, pins black, and
+cells marked by LAYOUT_MARK magenta, drawn last.
 
 usage: python3 layout_picture.py DUMP OUT.png [WIDTH]
 """
@@ -15,6 +16,7 @@ colours = {
     "gate": (214, 39, 40),
     "tap": (200, 200, 200),
     "pin": (0, 0, 0),
+    "marked": (230, 0, 200),
 }
 
 dump_file, out_file = sys.argv[1], sys.argv[2]
@@ -30,7 +32,7 @@ height = int((y1 - y0) * scale) + 1
 pixels = [bytearray(b"\xff\xff\xff" * width) for _ in range(height)]
 
 # macros first, cells over them, pins last
-order = {"macro": 0, "pin": 2}
+order = {"macro": 0, "marked": 2, "pin": 3}
 shapes = sorted(lines[1:], key=lambda item: order.get(item[0], 1))
 for kind, *box in shapes:
     if kind not in colours:

@@ -106,14 +106,19 @@ $(ECO1_WORK)/routed.def: $(ECO1_STAMPS)/route
 	rm -f $@
 	ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=1 \
 	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_1.log eco/eco1/route_held.tcl
-	for pass in 2 3; do \
+	for pass in 2 3 4 5; do \
 	    test -f $@ || ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=$$pass \
 	        $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_$$pass.log eco/eco1/route_held.tcl || exit 1; \
 	done
 	test -f $@
 
+# the start technology's layer and via resistances, which a database read from DEF lacks
+$(ECO1_WORK)/tech_rc.txt: build/flow/10_eco.odb eco/eco1/tech_rc.tcl
+	mkdir -p $(@D)
+	ECO_START=build/flow/10_eco.odb ECO_TECH_RC=$@ $(ECO1_OPENROAD) eco/eco1/tech_rc.tcl
+
 # their wiring in the edited layout, read back into a database
-$(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/routed.def eco/eco1/splice.py eco/eco1/merge.tcl
+$(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/routed.def $(ECO1_WORK)/tech_rc.txt eco/eco1/splice.py eco/eco1/merge.tcl
 	python3 eco/eco1/splice.py --edited $(ECO1_WORK)/edited.def --routed $(ECO1_WORK)/routed.def \
 	    --nets $(ECO1_WORK)/reports/routed_nets.txt --out $(ECO1_WORK)/spliced.def
 	ECO_DIR=$(ECO1_WORK) $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_merge.log eco/eco1/merge.tcl

@@ -86,13 +86,49 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
     }
 }
 
+# Nets near the slew limit, and long nets, keep their wires too: routed again among the new cells,
+# the 144 um net from place14839 to place14837 and place14838 came down to M2 and M3 and its slew
+# at SS rose to 568 ps against the limit of 320, and 19 more pins went over. Slew is release
+# 1.0's, the largest at any pin of the net; length is the half-perimeter of the net's pins.
+set slew_keep 200.0
+set length_keep [expr {50 * $dbu}]
+set slow [dict create]
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_keep} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set slow [[$iterm getNet] getName] 1
+        }
+    }
+}
+proc long_net {net} {
+    global length_keep
+    set x1 {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {$x1 eq {}} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        } else {
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+    }
+    return [expr {$x1 ne {} && ($x2 - $x1) + ($y2 - $y1) > $length_keep}]
+}
+
 set window_nets 0
 set held_critical 0
+set held_slow 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" && ![dict exists $rerouted [$net getName]]
         && [wire_in_window [$net getWire]]} {
         if {[dict exists $critical [$net getName]]} {
             incr held_critical
+        } elseif {[dict exists $slow [$net getName]] || [long_net $net]} {
+            incr held_slow
         } else {
             mark_rerouted $net
             incr window_nets
@@ -100,7 +136,8 @@ foreach net [$block getNets] {
     }
 }
 puts "eco1: [dict size $bins] square microns in the window, $window_nets more nets with a wire in it,\
-    $held_critical critical nets kept, of [dict size $critical] under [format %.0f $critical_slack] ps"
+    $held_critical critical nets kept, of [dict size $critical] under [format %.0f $critical_slack] ps,\
+    $held_slow slow or long nets kept, of [dict size $slow] over [format %.0f $slew_keep] ps"
 
 set rerouted_file [open $eco_dir/reports/rerouted_nets.txt w]
 dict for {name net} $rerouted {

@@ -14,6 +14,29 @@ foreach macro $macro_masters {
 read_def $eco_dir/spliced.def
 set block [ord::get_db_block]
 
+# the start database's layer and via resistances and capacitances (tech_rc.tcl)
+set tech [ord::get_db_tech]
+set rc_file [open $eco_dir/tech_rc.txt]
+set rc_layers 0
+foreach line [split [string trim [read $rc_file]] \n] {
+    if {[llength $line] != 4} {
+        error "eco1: cannot read the line '$line' of tech_rc.txt"
+    }
+    lassign $line name resistance capacitance edge
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+        error "eco1: no layer $name in the technology"
+    }
+    $layer setResistance $resistance
+    $layer setCapacitance $capacitance
+    $layer setEdgeCapacitance $edge
+    incr rc_layers
+}
+close $rc_file
+if {$rc_layers != [llength [$tech getLayers]]} {
+    error "eco1: tech_rc.txt sets $rc_layers of [llength [$tech getLayers]] layers"
+}
+
 # the supply connection rules of flow/pdn.tcl, which a DEF does not carry
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

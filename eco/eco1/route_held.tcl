@@ -21,9 +21,9 @@ foreach macro $macro_masters {
 # A later pass starts from the previous pass's DEF, with the held nets that its markers named
 # released before the router runs, since a router that has run in the session keeps them as
 # special nets (DRT-0218), and with the wires of the open nets that they named destroyed, so that
-# those are routed afresh. The third pass is the last.
+# those are routed afresh. The fifth pass is the last.
 set route_pass 1
-set last_route_pass 3
+set last_route_pass 5
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
     set route_pass $::env(ECO_ROUTE_PASS)
 }
@@ -388,7 +388,47 @@ set out [open $eco_dir/reports/stubborn_nets_$route_pass.txt w]
 puts $out [join [dict keys $stubborn] \n]
 close $out
 write_def $eco_dir/routed_$route_pass.def
+
+# The router leaves some shorts against special wires unreported, and the held nets lose their
+# patches (RECT) as special nets while the spliced layout keeps them: sign-off's trace of the GDS
+# found five shorts after a route with 0 markers. So a clean pass is spliced and checked by
+# shorts.py, and each net of a short joins the next pass, a held one released, an open one
+# routed afresh.
+set shorts 0
 if {$markers == 0 && $unrouted == 0} {
+    set tech_lef_path $tech_lef
+    exec python3 [file join [file dirname [info script]] splice.py] --edited $eco_dir/edited.def \
+        --routed $eco_dir/routed_$route_pass.def --nets $eco_dir/reports/routed_nets_$route_pass.txt \
+        --out $eco_dir/shorts_check.def >@ stdout 2>@ stderr
+    exec python3 [file join [file dirname [info script]] shorts.py] --def $eco_dir/shorts_check.def \
+        --lef $tech_lef_path --open $eco_dir/reports/routed_nets_$route_pass.txt \
+        --out $eco_dir/reports/shorts_$route_pass.txt >@ stdout 2>@ stderr
+    file delete $eco_dir/shorts_check.def
+    foreach line [read_names $eco_dir/reports/shorts_$route_pass.txt] {
+        set fields [split $line " "]
+        if {[llength $fields] != 7} {
+            eco_fail "cannot read the line '$line' of shorts_$route_pass.txt"
+        }
+        foreach name [lrange $fields 0 1] {
+            if {[dict exists $open_nets $name]} {
+                dict set stubborn $name 1
+            } elseif {$name ni {VDD VSS}} {
+                dict set blocking $name 1
+            } else {
+                eco_fail "a short with the supply net $name: $line"
+            }
+        }
+        incr shorts
+    }
+    puts "eco1: pass $route_pass, $shorts shorts in the spliced layout"
+    set out [open $eco_dir/reports/blocking_nets_$route_pass.txt w]
+    puts $out [join [dict keys $blocking] \n]
+    close $out
+    set out [open $eco_dir/reports/stubborn_nets_$route_pass.txt w]
+    puts $out [join [dict keys $stubborn] \n]
+    close $out
+}
+if {$markers == 0 && $unrouted == 0 && $shorts == 0} {
     file copy -force $eco_dir/reports/routed_nets_$route_pass.txt $eco_dir/reports/routed_nets.txt
     file copy -force $eco_dir/routed_$route_pass.def $eco_dir/routed.def
 } elseif {$route_pass == $last_route_pass || $unrouted || ![dict size $blocking] && ![dict size $stubborn]} {

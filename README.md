@@ -92,16 +92,20 @@ State of this commit (`runs/eco1.rst`):
   equivalent at the pins), and the same bench on 1.0's RTL failing 5 of its 12 runs; the
   gate-level change (1,045 cells added, 343 removed, no flop) and its equivalence with release
   1.0's synthesized netlist patched the same way (6 of 6);
-- closed: a clean route of the change on release 1.0's database with every other wire held
-  (5,156 nets, 0 markers), once the new cells were spread to at most 15 signal pins per um2;
-- closed: a second clean route (4,207 nets, 0 markers, no antenna, no open net) that keeps the
-  nets within 75 ps of a miss and the clock trunks' spacing, and releases in a second pass the
-  kept nets that blocked new cells' pins;
-- open: setup at SS. After the threshold-voltage repair the first clean route missed by 22.5 ps
-  (a detoured window net) and the second by 96.0 ps, on the change's own candidate-index path,
-  whose spread cells and rerouted nets carry up to 30 fF (`signoff/pending`). Fill, views, the
-  sign-off of `waterbuck_dpc_eco1`, the release run and the 1.1 column of the targets table are
-  still to come, so release 1.1 is not signed off.
+- closed: a clean route of the change on release 1.0's database with every other wire held,
+  in passes that each start from the previous pass's DEF (the third form took three: 4,301
+  nets, 0 markers, no antenna, no open net), with the new cells placed around those already placed and the detoured
+  global-route guides of critical nets replaced by their pins' box;
+- closed: setup and hold on that database. With the start technology's resistances set (a
+  database read from DEF has none, and its first extraction had every via at 0 ohm), release
+  1.0's threshold-voltage repair left +0.4 ps at SS (release 1.0: +0.3) and +4.8 ps of hold at FF
+  (flow report), and sign-off's `slack` met every setup and hold item in both modes;
+- open: sign-off's `electrical` on that database, 20 pins over the 320 ps slew limit at SS (worst
+  568.2 ps, a 144 um window net rerouted on M2 and M3), and its `lvs`, five shorts between rerouted
+  and held nets that the router did not report (`signoff/pending`). The route now checks every
+  clean pass for shorts (`eco/eco1/shorts.py`) and keeps the wires of slow and long nets; that
+  fourth route was running at this commit. The full sign-off, the release run and the 1.1 column
+  of the targets table are still to come, so release 1.1 is not signed off.
 
 ## RTL freeze
 
