@@ -187,7 +187,9 @@ patched copy (`make eco1_function`, `make eco1_four_state`) and the flow through
 (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`) and
 `signoff run --early` on the placed database. A clean clone of commit 4f26be2 with an empty
 environment passed it in 40 minutes (2,385 s) while two other sign-off runs shared the machine
-(`runs/eco1.rst`). Its time on an idle machine has not been measured with the release 1.1 checks.
+(`runs/eco1.rst`). On an idle machine, in the CI run of commit a1464b9 after every other run had
+ended, it passed in 37 minutes (2,209 s), against an aim of 20; most of that is the two
+configurations' bench, coverage and mutant runs side by side.
 A clean clone of commit 283c429 with an empty environment passed it in 56 minutes, on a machine
 that was running the closing run's placement and tree stages at the same time; most of it is
 sign-off's bench, coverage and mutant runs (about 52 minutes together, 36 minutes for commit
