@@ -405,10 +405,21 @@ third route's spliced DEF it finds the two shorts above and no other pair.
 Fourth route
 ------------
 
-``edit_db.tcl`` now also keeps the wires of window nets with release 1.0 slew over 200 ps at any
-pin, and of nets whose pins span more than 50 um: 928 such nets of the window's 2,950 keep
-their wires, and 3,364 nets are open. Its first pass: 10,642, 5,457, 4,817, 3,094, 2,617, 2,153,
-1,825 and 1,642 markers after eight iterations, where the third route had 77 at that point.
+The pins over the limit had 115 to 261 ps in release 1.0 (``net12580`` 115 ps, ``net14838``
+207 ps), and every one of their nets is longer than 50 um or over 200 ps there. The fourth route
+kept the wires of such window nets: 928 of the window's 2,950 kept them, and 3,364 nets were
+open. Its first pass ended at 594 markers (10,642, 5,457, 4,817, 3,094 ... 612, 594), where the
+third route had 11, naming 109 held and 272 open nets; the second pass began at 6,584 and was
+stopped.
+
+Fifth route
+-----------
+
+The fifth route opens those 928 nets again but guides each by its own release 1.0 wiring: its
+start wires' shapes widened by 0.3 um on their layers, and both layers at each via
+(``reports/start_guides.txt``, written by ``edit_db.tcl`` before the wires are destroyed). 4,292
+nets are open, as in the third route. Its first pass: 27,412, 13,210 and 10,872 markers after
+three iterations, where the third route had 18,228, 3,607 and 2,772.
 
 Bench
 -----

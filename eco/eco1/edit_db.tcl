@@ -86,12 +86,18 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
     }
 }
 
-# Nets near the slew limit, and long nets, keep their wires too: routed again among the new cells,
-# the 144 um net from place14839 to place14837 and place14838 came down to M2 and M3 and its slew
-# at SS rose to 568 ps against the limit of 320, and 19 more pins went over. Slew is release
-# 1.0's, the largest at any pin of the net; length is the half-perimeter of the net's pins.
+# Nets near the slew limit, and long nets, are routed again along their own release 1.0 wiring:
+# routed with the global route's guides among the new cells, the 144 um net from place14839 to
+# place14837 and place14838 came down to M2 and M3 and its slew at SS rose from 207 to 568 ps
+# against the limit of 320, and 19 more pins went over, all on nets longer than 50 um or over
+# 200 ps in release 1.0. Keeping those nets' wires instead (928 nets) left the route's first pass
+# at 594 markers. Such a net's guides are its start wires' shapes, each widened by guide_margin,
+# on their own layers and, at each via, on both of its layers (reports/start_guides.txt, which
+# route_held.tcl reads). Slew is release 1.0's, the largest at any pin of the net; length is the
+# half-perimeter of its cells.
 set slew_keep 200.0
 set length_keep [expr {50 * $dbu}]
+set guide_margin 300
 set slow [dict create]
 foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
@@ -119,15 +125,46 @@ proc long_net {net} {
     return [expr {$x1 ne {} && ($x2 - $x1) + ($y2 - $y1) > $length_keep}]
 }
 
+proc start_guides {net} {
+    global guide_margin
+    set rects {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                lappend rects [list [expr {[$shape xMin] - $guide_margin}] [expr {[$shape yMin] - $guide_margin}] \
+                    [expr {[$shape xMax] + $guide_margin}] [expr {[$shape yMax] + $guide_margin}] $layer]
+            }
+        }
+    }
+    return $rects
+}
+
 set window_nets 0
 set held_critical 0
 set held_slow 0
+set start_guided [dict create]
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" && ![dict exists $rerouted [$net getName]]
         && [wire_in_window [$net getWire]]} {
         if {[dict exists $critical [$net getName]]} {
             incr held_critical
         } elseif {[dict exists $slow [$net getName]] || [long_net $net]} {
+            dict set start_guided [$net getName] [start_guides $net]
+            mark_rerouted $net
             incr held_slow
         } else {
             mark_rerouted $net
@@ -137,7 +174,13 @@ foreach net [$block getNets] {
 }
 puts "eco1: [dict size $bins] square microns in the window, $window_nets more nets with a wire in it,\
     $held_critical critical nets kept, of [dict size $critical] under [format %.0f $critical_slack] ps,\
-    $held_slow slow or long nets kept, of [dict size $slow] over [format %.0f $slew_keep] ps"
+    $held_slow slow or long nets guided by their start wiring, of [dict size $slow] over\
+    [format %.0f $slew_keep] ps"
+set guide_file [open $eco_dir/reports/start_guides.txt w]
+dict for {name rects} $start_guided {
+    puts $guide_file "$name\n(\n[join $rects \n]\n)"
+}
+close $guide_file
 
 set rerouted_file [open $eco_dir/reports/rerouted_nets.txt w]
 dict for {name net} $rerouted {

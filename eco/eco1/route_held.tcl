@@ -176,6 +176,25 @@ foreach line [read_names $eco_dir/reports/open_net_slack.txt] {
     }
     dict set open_slack [string range $line 0 [expr {$split - 1}]] $value
 }
+# Slow and long window nets are guided by their release 1.0 wiring (edit_db.tcl).
+set start_guides [dict create]
+set guide_in [open $eco_dir/reports/start_guides.txt]
+set guide_name {}
+while {[gets $guide_in line] >= 0} {
+    if {$line in {( )}} {
+        continue
+    }
+    if {[llength [split $line " "]] == 5} {
+        if {$guide_name eq {}} {
+            eco_fail "start_guides.txt: a guide without a net"
+        }
+        dict lappend start_guides $guide_name $line
+    } else {
+        set guide_name $line
+    }
+}
+close $guide_in
+
 proc pin_box {net} {
     set x1 {}
     foreach term [concat [$net getITerms] [$net getBTerms]] {
@@ -200,13 +219,15 @@ proc widened {box margin} {
 }
 proc read_open_guides {} {
     global eco_dir open_nets box_guides box_guide_layers detour_limit box_margin open_slack box_slack
+    global start_guides
     set in [open $eco_dir/all.guide]
     set guides [dict create]
     set name {}
     while {[gets $in line] >= 0} {
         if {[llength $line] == 1 && $line ni {( )}} {
             set name {}
-            if {[dict exists $open_nets $line] && ![dict exists $box_guides $line]} {
+            if {[dict exists $open_nets $line] && ![dict exists $box_guides $line]
+                && ![dict exists $start_guides $line]} {
                 set name $line
             }
         } elseif {$name ne {} && [llength $line] == 5} {
@@ -242,6 +263,14 @@ proc read_open_guides {} {
         }
     }
     close $detoured
+    set start_guided 0
+    dict for {name rects} $start_guides {
+        if {[dict exists $open_nets $name] && ![dict exists $box_guides $name]} {
+            puts $out "$name\n(\n[join $rects \n]\n)"
+            incr count
+            incr start_guided
+        }
+    }
     dict for {name box} $box_guides {
         puts $out "$name\n("
         foreach layer $box_guide_layers {
@@ -251,6 +280,7 @@ proc read_open_guides {} {
         incr count
     }
     close $out
+    puts "eco1: $start_guided open nets guided by their start wiring"
     puts "eco1: $boxed open nets under $box_slack ps whose global-route guides leave their pins' box\
         by more than [expr {$detour_limit / 1000.0}] um are guided by that box"
     if {$count != [dict size $open_nets]} {

@@ -103,8 +103,9 @@ State of this commit (`runs/eco1.rst`):
 - open: sign-off's `electrical` on that database, 20 pins over the 320 ps slew limit at SS (worst
   568.2 ps, a 144 um window net rerouted on M2 and M3), and its `lvs`, five shorts between rerouted
   and held nets that the router did not report (`signoff/pending`). The route now checks every
-  clean pass for shorts (`eco/eco1/shorts.py`) and keeps the wires of slow and long nets; that
-  fourth route was running at this commit. The full sign-off, the release run and the 1.1 column
+  clean pass for shorts (`eco/eco1/shorts.py`). Keeping the wires of the slow and long window
+  nets left 594 markers after the first pass (fourth route); guiding them by their release 1.0
+  wiring (fifth route) was running at this commit, 10,872 markers after three iterations. The full sign-off, the release run and the 1.1 column
   of the targets table are still to come, so release 1.1 is not signed off.
 
 ## RTL freeze
