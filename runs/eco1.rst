@@ -415,11 +415,27 @@ stopped.
 Fifth route
 -----------
 
-The fifth route opens those 928 nets again but guides each by its own release 1.0 wiring: its
+The fifth route opened those 928 nets again but guided each by its own release 1.0 wiring: its
 start wires' shapes widened by 0.3 um on their layers, and both layers at each via
 (``reports/start_guides.txt``, written by ``edit_db.tcl`` before the wires are destroyed). 4,292
-nets are open, as in the third route. Its first pass: 27,412, 13,210 and 10,872 markers after
-three iterations, where the third route had 18,228, 3,607 and 2,772.
+nets were open, as in the third route. Its first pass: 27,412, 13,210, 10,872 and 8,093 markers
+after four iterations, where the third route had 18,228, 3,607, 2,772 and 727; it was stopped.
+
+Sixth route
+-----------
+
+The route stage is now ``eco/eco1/route.sh``: the passes of ``route_held.tcl`` until one is clean,
+with ``shorts.py`` run on every pass without markers; then ``slew_check.tcl`` on that route, merged
+and extracted as the release's stages do, lists the rerouted nets with a start wiring that are
+over 288 ps (90% of the limit) at SS; and later passes route those again along their start
+guides. Its edit opens the same 4,292 nets as the third route, with the same global-route guides
+and slack list, so its first three passes are the third route's (``routed_3.def``, taken from
+that run). Pass 4 released ``net15527`` and ``_19916_`` and routed ``_00862_`` and
+``eco1_host_net_491`` afresh, the two shorts of pass 3: 50, 6, 1 and 0 markers, and ``shorts.py``
+found no pair in its spliced layout. The slew check of that route listed 31 nets (worst 577.0
+ps at SS; 28 pins of other nets over 288 ps, whose drivers the threshold-voltage repair swaps).
+Pass 5 routes those 31 nets along their start wiring: 1,353, 199 and 89 markers after three
+iterations, at about six minutes an iteration.
 
 Bench
 -----

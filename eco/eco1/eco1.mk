@@ -99,23 +99,21 @@ $(ECO1_WORK)/edited.def: $(ECO1_STAMPS)/edit
 	ECO_DIR=$(ECO1_WORK) ECO_START=build/flow/10_eco.odb ECO_SPEF=build/flow/post_tmp/10_route.spef \
 	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_edit.log eco/eco1/edit_db.tcl
 
-# route of those nets alone, every other wire held as a special wire, in a session from the DEF
-$(ECO1_STAMPS)/route: $(ECO1_WORK)/edited.def eco/eco1/route_held.tcl FORCE
-	$(flow_stamp)
-$(ECO1_WORK)/routed.def: $(ECO1_STAMPS)/route
-	rm -f $@
-	ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=1 \
-	    $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_1.log eco/eco1/route_held.tcl
-	for pass in 2 3 4 5; do \
-	    test -f $@ || ECO_DIR=$(ECO1_WORK) ECO_ROUTE_PASS=$$pass \
-	        $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_route_$$pass.log eco/eco1/route_held.tcl || exit 1; \
-	done
-	test -f $@
-
 # the start technology's layer and via resistances, which a database read from DEF lacks
 $(ECO1_WORK)/tech_rc.txt: build/flow/10_eco.odb eco/eco1/tech_rc.tcl
 	mkdir -p $(@D)
 	ECO_START=build/flow/10_eco.odb ECO_TECH_RC=$@ $(ECO1_OPENROAD) eco/eco1/tech_rc.tcl
+
+# route of those nets alone, every other wire held as a special wire, in sessions from the DEF,
+# then the slow nets again (eco/eco1/route.sh)
+$(ECO1_STAMPS)/route: $(ECO1_WORK)/edited.def $(ECO1_WORK)/tech_rc.txt eco/eco1/route_held.tcl eco/eco1/route.sh \
+        eco/eco1/shorts.py eco/eco1/slew_check.tcl eco/eco1/splice.py eco/eco1/merge.tcl FORCE
+	$(flow_stamp)
+$(ECO1_WORK)/routed.def: $(ECO1_STAMPS)/route
+	mkdir -p $(ECO1_FLOW)/logs
+	ECO_DIR=$(ECO1_WORK) ECO_FLOW=$(ECO1_FLOW) \
+	    OPENROAD="openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit" eco/eco1/route.sh
+	test -f $@
 
 # their wiring in the edited layout, read back into a database
 $(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/routed.def $(ECO1_WORK)/tech_rc.txt eco/eco1/splice.py eco/eco1/merge.tcl

@@ -86,14 +86,15 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
     }
 }
 
-# Nets near the slew limit, and long nets, are routed again along their own release 1.0 wiring:
-# routed with the global route's guides among the new cells, the 144 um net from place14839 to
-# place14837 and place14838 came down to M2 and M3 and its slew at SS rose from 207 to 568 ps
-# against the limit of 320, and 19 more pins went over, all on nets longer than 50 um or over
-# 200 ps in release 1.0. Keeping those nets' wires instead (928 nets) left the route's first pass
-# at 594 markers. Such a net's guides are its start wires' shapes, each widened by guide_margin,
-# on their own layers and, at each via, on both of its layers (reports/start_guides.txt, which
-# route_held.tcl reads). Slew is release 1.0's, the largest at any pin of the net; length is the
+# Nets near the slew limit, and long nets, are routed again like the others, but their release
+# 1.0 wiring is written as guides first (reports/start_guides.txt): routed with the global route's
+# guides among the new cells, the 144 um net from place14839 to place14837 and place14838 came
+# down to M2 and M3 and its slew at SS rose from 207 to 568 ps against the limit of 320, and 19
+# more pins went over, all on nets longer than 50 um or over 200 ps in release 1.0. Keeping
+# those nets' wires instead (928 nets) left the route's first pass at 594 markers. A net that
+# slew_check.tcl finds too slow after the route is routed again along these guides: its start
+# wires' shapes, each widened by guide_margin, on their own layers and, at each via, on both of
+# its layers. Slew is release 1.0's, the largest at any pin of the net; length is the
 # half-perimeter of its cells.
 set slew_keep 200.0
 set length_keep [expr {50 * $dbu}]
@@ -174,7 +175,7 @@ foreach net [$block getNets] {
 }
 puts "eco1: [dict size $bins] square microns in the window, $window_nets more nets with a wire in it,\
     $held_critical critical nets kept, of [dict size $critical] under [format %.0f $critical_slack] ps,\
-    $held_slow slow or long nets guided by their start wiring, of [dict size $slow] over\
+    $held_slow slow or long nets with start guides, of [dict size $slow] over\
     [format %.0f $slew_keep] ps"
 set guide_file [open $eco_dir/reports/start_guides.txt w]
 dict for {name rects} $start_guided {

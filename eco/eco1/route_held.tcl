@@ -21,9 +21,10 @@ foreach macro $macro_masters {
 # A later pass starts from the previous pass's DEF, with the held nets that its markers named
 # released before the router runs, since a router that has run in the session keeps them as
 # special nets (DRT-0218), and with the wires of the open nets that they named destroyed, so that
-# those are routed afresh. The fifth pass is the last.
+# those are routed afresh. A pass after a clean one routes the slow nets again (slew_check.tcl).
+# The sixth pass is the last.
 set route_pass 1
-set last_route_pass 5
+set last_route_pass 6
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
     set route_pass $::env(ECO_ROUTE_PASS)
 }
@@ -176,24 +177,38 @@ foreach line [read_names $eco_dir/reports/open_net_slack.txt] {
     }
     dict set open_slack [string range $line 0 [expr {$split - 1}]] $value
 }
-# Slow and long window nets are guided by their release 1.0 wiring (edit_db.tcl).
+# The nets that slew_check.tcl listed after a clean route are routed again, guided by their
+# release 1.0 wiring (reports/start_guides.txt, from edit_db.tcl). Guided so from the first pass,
+# all 928 slow and long window nets left 8,093 markers after four iterations, where the global
+# route's guides had left 727.
 set start_guides [dict create]
-set guide_in [open $eco_dir/reports/start_guides.txt]
-set guide_name {}
-while {[gets $guide_in line] >= 0} {
-    if {$line in {( )}} {
-        continue
+if {[file exists $eco_dir/reports/slow_nets.txt]} {
+    set slow_nets [dict create]
+    foreach name [read_names $eco_dir/reports/slow_nets.txt] {
+        dict set slow_nets $name 1
     }
-    if {[llength [split $line " "]] == 5} {
-        if {$guide_name eq {}} {
-            eco_fail "start_guides.txt: a guide without a net"
+    set guide_in [open $eco_dir/reports/start_guides.txt]
+    set guide_name {}
+    while {[gets $guide_in line] >= 0} {
+        if {$line in {( )}} {
+            continue
         }
-        dict lappend start_guides $guide_name $line
-    } else {
-        set guide_name $line
+        if {[llength [split $line " "]] == 5} {
+            if {$guide_name eq {}} {
+                eco_fail "start_guides.txt: a guide without a net"
+            }
+            if {[dict exists $slow_nets $guide_name]} {
+                dict lappend start_guides $guide_name $line
+            }
+        } else {
+            set guide_name $line
+        }
+    }
+    close $guide_in
+    if {[dict size $start_guides] != [dict size $slow_nets]} {
+        eco_fail "start guides for [dict size $start_guides] of [dict size $slow_nets] slow nets"
     }
 }
-close $guide_in
 
 proc pin_box {net} {
     set x1 {}

@@ -104,8 +104,11 @@ State of this commit (`runs/eco1.rst`):
   568.2 ps, a 144 um window net rerouted on M2 and M3), and its `lvs`, five shorts between rerouted
   and held nets that the router did not report (`signoff/pending`). The route now checks every
   clean pass for shorts (`eco/eco1/shorts.py`). Keeping the wires of the slow and long window
-  nets left 594 markers after the first pass (fourth route); guiding them by their release 1.0
-  wiring (fifth route) was running at this commit, 10,872 markers after three iterations. The full sign-off, the release run and the 1.1 column
+  nets left 594 markers after the first pass (fourth route), and guiding all 928 of them by their
+  release 1.0 wiring 8,093 after four iterations (fifth route). The route stage
+  (`eco/eco1/route.sh`) now routes them with the others, checks the clean route's slew at SS, and
+  routes again along their release 1.0 wiring the nets over 288 ps: on the third route that
+  listed 31 nets, whose pass was running at this commit (89 markers after three iterations). The full sign-off, the release run and the 1.1 column
   of the targets table are still to come, so release 1.1 is not signed off.
 
 ## RTL freeze
