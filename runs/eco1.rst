@@ -434,8 +434,28 @@ that run). Pass 4 released ``net15527`` and ``_19916_`` and routed ``_00862_`` a
 ``eco1_host_net_491`` afresh, the two shorts of pass 3: 50, 6, 1 and 0 markers, and ``shorts.py``
 found no pair in its spliced layout. The slew check of that route listed 31 nets (worst 577.0
 ps at SS; 28 pins of other nets over 288 ps, whose drivers the threshold-voltage repair swaps).
-Pass 5 routes those 31 nets along their start wiring: 1,353, 199 and 89 markers after three
-iterations, at about six minutes an iteration.
+Pass 5 routed those 31 nets along their start wiring: 1,353, 199, 89, 48, 42, 42, 6, 6 and 0
+markers (about 49 minutes), and ``shorts.py`` found no pair in its spliced layout. The route has
+4,303 nets, 3,258 of them start nets (the goal allows 3,300).
+
+Extraction with the start resistances and the threshold-voltage repair (``logs/10_eco.log``):
+setup at SS -56.8 ps before and +0.3 ps after (release 1.0: +0.3), hold at FF +4.7 ps (release
+1.0: +5.4), 24 cells to SLVT for setup and 8 drivers of the 13 nets over 288 ps, no delay cell.
+The flow's own report leaves one pin over the slew limit, ``u_tracker.u_out.q[488]`` D at 336.0
+ps. Fill, GDS and the five views followed.
+
+``signoff run signoff/waterbuck_dpc_eco1.toml --only electrical,slack,lvs,frozen --out
+build/signoff/eco1_check`` on that database (SIGNOFF PARTIAL):
+
+- slack: 36 of 36 items pass; setup +0.3 ps, hold +4.7 ps (sign-off's figures 0.000286 and
+  0.004716 ns);
+- frozen: 7 of 7;
+- electrical: one pin over the slew limit in each mode, ``u_tracker.u_out.q[488]`` D at 336.0 ps
+  at SS and 323.9 ps at TT (limit 320);
+- lvs: three shorts left, ``_00896_`` to ``net15530``, ``eco1_host_net_1085`` to ``net15985`` and
+  ``_20125_`` to ``eco1_host_net_1102``; the two that ``shorts.py`` found are gone. The other three
+  are not among the wire and via shapes that it compares, so a check of pins and cell shapes is
+  the next step.
 
 Bench
 -----

@@ -100,16 +100,14 @@ State of this commit (`runs/eco1.rst`):
   database read from DEF has none, and its first extraction had every via at 0 ohm), release
   1.0's threshold-voltage repair left +0.4 ps at SS (release 1.0: +0.3) and +4.8 ps of hold at FF
   (flow report), and sign-off's `slack` met every setup and hold item in both modes;
-- open: sign-off's `electrical` on that database, 20 pins over the 320 ps slew limit at SS (worst
-  568.2 ps, a 144 um window net rerouted on M2 and M3), and its `lvs`, five shorts between rerouted
-  and held nets that the router did not report (`signoff/pending`). The route now checks every
-  clean pass for shorts (`eco/eco1/shorts.py`). Keeping the wires of the slow and long window
-  nets left 594 markers after the first pass (fourth route), and guiding all 928 of them by their
-  release 1.0 wiring 8,093 after four iterations (fifth route). The route stage
-  (`eco/eco1/route.sh`) now routes them with the others, checks the clean route's slew at SS, and
-  routes again along their release 1.0 wiring the nets over 288 ps: on the third route that
-  listed 31 nets, whose pass was running at this commit (89 markers after three iterations). The full sign-off, the release run and the 1.1 column
-  of the targets table are still to come, so release 1.1 is not signed off.
+- open: on the sixth route (the third route's passes, a pass for its two shorts found by
+  `eco/eco1/shorts.py`, and a pass that routed 31 slow rerouted nets along their release 1.0
+  wiring; 4,303 nets, 0 markers) setup is +0.3 ps at SS and hold +4.7 ps at FF, and sign-off's
+  `slack` and `frozen` pass, but `electrical` has one pin over the slew limit
+  (`u_tracker.u_out.q[488]` D, 336.0 ps against 320) and `lvs` three shorts between rerouted and
+  held nets that neither the router nor `shorts.py` reported (`signoff/pending`). The full
+  sign-off, the release run and the 1.1 column of the targets table are still to come, so
+  release 1.1 is not signed off.
 
 ## RTL freeze
 
