@@ -66,8 +66,9 @@ reason = "the old next-state logic of the host table's generation and free-list 
 # (runs/eco1.rst): the mapped change has 1,045 cells and the old cone 343. The edit changes the
 # pins of 295 start nets. The route opens every other start net with a wire within 0.5 um of a
 # new cell, except nets within 75 ps of a setup miss, and its later passes release the held nets
-# that markers name: edit_db.tcl's list (reports/rerouted_nets.txt) holds 3,247 start nets and
-# the passes released 9 more, 3,256 in all, which the bound on nets_rerouted rounds up.
+# that markers or shorts name: edit_db.tcl's list (reports/rerouted_nets.txt) holds 3,247 start
+# nets and the passes of the seventh route released 14 more, 3,261 in all, which the bound on
+# nets_rerouted rounds up.
 [[goal]]
 figure = "cells_added"
 max = 1045

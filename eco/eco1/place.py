@@ -3,9 +3,12 @@
 
 Every new cell goes to free sites near the cells it connects to. A site run is clear when no
 signal wire or via of the start layout has a shape on M1, V1 or M2 over it, and a clear run is
-preferred. ASAP7 cells have their pins on M1 alone, so an M2 wire that passes over a cell
-without a via touches nothing. The next choice is a run with M1 and V1 clear where every signal
-pin keeps an M2 track free above it, and the wires over it stay. A cell with neither nearby
+preferred. The next choice is a run with M1 and V1 clear where every signal pin keeps an M2
+track free above it, and the wires over it stay. That choice takes the pins to be on M1 alone,
+so that an M2 wire passing over a cell without a via touches nothing; but some ASAP7 cells
+(XNOR2x1 and XOR2x1 among them) have pin shapes on M2 as well, and a held M2 wire or via over
+one is a short. This script does not see those shapes: the route stage finds such shorts
+(shorts.py, pins and obstructions) and routes the held net again (sixth route: three). A cell with neither nearby
 takes the nearest free run, and the nets whose shapes lie over it are listed for rerouting. No
 start cell moves.
 """

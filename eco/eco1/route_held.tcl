@@ -22,9 +22,9 @@ foreach macro $macro_masters {
 # released before the router runs, since a router that has run in the session keeps them as
 # special nets (DRT-0218), and with the wires of the open nets that they named destroyed, so that
 # those are routed afresh. A pass after a clean one routes the slow nets again (slew_check.tcl).
-# The sixth pass is the last.
+# The eighth pass is the last.
 set route_pass 1
-set last_route_pass 6
+set last_route_pass 8
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
     set route_pass $::env(ECO_ROUTE_PASS)
 }
@@ -209,7 +209,52 @@ if {[file exists $eco_dir/reports/slow_nets.txt]} {
         eco_fail "start guides for [dict size $start_guides] of [dict size $slow_nets] slow nets"
     }
 }
-
+# A slow net that the slew check lists again after a route along its start wiring is lifted: its
+# start guides on M2 and M3 move two layers up, to M4 and M5 (same directions, lower resistance),
+# and each of its pins gets a box on M1 to M5 for the way up. In the sixth route net12846, a
+# BUFx5 driving one flop 130 um away (285 ps in release 1.0), came to 336 ps at SS along its
+# start wiring, over M2 and M3 jogs among the new cells; lifted so, to 320.3 ps (limit 320). A
+# net listed twice in lifted_nets.txt is lifted to M6 and M7: every horizontal guide on M6 and
+# every vertical one on M7, widened by another lift_margin, with pin boxes on M1 to M7.
+set lifted_nets [dict create]
+set lift_maps {1 {M2 M4 M3 M5} 2 {M2 M6 M3 M7 M4 M6 M5 M7}}
+set lift_pin_layers {1 {M1 M2 M3 M4 M5} 2 {M1 M2 M3 M4 M5 M6 M7}}
+set lift_pin_margin 500
+set lift_margin 300
+if {[file exists $eco_dir/reports/lifted_nets.txt]} {
+    foreach name [read_names $eco_dir/reports/lifted_nets.txt] {
+        if {![dict exists $start_guides $name]} {
+            eco_fail "the lifted net $name is not a slow net with start guides"
+        }
+        dict incr lifted_nets $name
+        if {[dict get $lifted_nets $name] > 2} {
+            eco_fail "the net $name is lifted more than twice"
+        }
+    }
+}
+proc lifted_guides {net rects level} {
+    global lift_maps lift_pin_layers lift_pin_margin lift_margin
+    set map [dict get $lift_maps $level]
+    set out {}
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2 layer
+        if {[dict exists $map $layer]} {
+            set layer [dict get $map $layer]
+            if {$level > 1} {
+                lassign [widened [list $x1 $y1 $x2 $y2] $lift_margin] x1 y1 x2 y2
+            }
+        }
+        lappend out "$x1 $y1 $x2 $y2 $layer"
+    }
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        foreach layer [dict get $lift_pin_layers $level] {
+            lappend out "[expr {[$box xMin] - $lift_pin_margin}] [expr {[$box yMin] - $lift_pin_margin}]\
+                [expr {[$box xMax] + $lift_pin_margin}] [expr {[$box yMax] + $lift_pin_margin}] $layer"
+        }
+    }
+    return $out
+}
 proc pin_box {net} {
     set x1 {}
     foreach term [concat [$net getITerms] [$net getBTerms]] {
@@ -234,7 +279,7 @@ proc widened {box margin} {
 }
 proc read_open_guides {} {
     global eco_dir open_nets box_guides box_guide_layers detour_limit box_margin open_slack box_slack
-    global start_guides
+    global start_guides lifted_nets
     set in [open $eco_dir/all.guide]
     set guides [dict create]
     set name {}
@@ -279,8 +324,13 @@ proc read_open_guides {} {
     }
     close $detoured
     set start_guided 0
+    set lifted 0
     dict for {name rects} $start_guides {
         if {[dict exists $open_nets $name] && ![dict exists $box_guides $name]} {
+            if {[dict exists $lifted_nets $name]} {
+                set rects [lifted_guides [dict get $open_nets $name] $rects [dict get $lifted_nets $name]]
+                incr lifted
+            }
             puts $out "$name\n(\n[join $rects \n]\n)"
             incr count
             incr start_guided
@@ -295,7 +345,7 @@ proc read_open_guides {} {
         incr count
     }
     close $out
-    puts "eco1: $start_guided open nets guided by their start wiring"
+    puts "eco1: $start_guided open nets guided by their start wiring, $lifted of them lifted"
     puts "eco1: $boxed open nets under $box_slack ps whose global-route guides leave their pins' box\
         by more than [expr {$detour_limit / 1000.0}] um are guided by that box"
     if {$count != [dict size $open_nets]} {
@@ -445,8 +495,12 @@ if {$markers == 0 && $unrouted == 0} {
     exec python3 [file join [file dirname [info script]] splice.py] --edited $eco_dir/edited.def \
         --routed $eco_dir/routed_$route_pass.def --nets $eco_dir/reports/routed_nets_$route_pass.txt \
         --out $eco_dir/shorts_check.def >@ stdout 2>@ stderr
+    set pin_lefs $cell_lefs
+    foreach macro $macro_masters {
+        lappend pin_lefs $platform_dir/lef/$macro.lef
+    }
     exec python3 [file join [file dirname [info script]] shorts.py] --def $eco_dir/shorts_check.def \
-        --lef $tech_lef_path --open $eco_dir/reports/routed_nets_$route_pass.txt \
+        --lef $tech_lef_path --cell-lef {*}$pin_lefs --open $eco_dir/reports/routed_nets_$route_pass.txt \
         --out $eco_dir/reports/shorts_$route_pass.txt >@ stdout 2>@ stderr
     file delete $eco_dir/shorts_check.def
     foreach line [read_names $eco_dir/reports/shorts_$route_pass.txt] {
@@ -455,7 +509,9 @@ if {$markers == 0 && $unrouted == 0} {
             eco_fail "cannot read the line '$line' of shorts_$route_pass.txt"
         }
         foreach name [lrange $fields 0 1] {
-            if {[dict exists $open_nets $name]} {
+            if {$name eq "-"} {
+                # a pin without a net or a cell's obstruction: the wire's net goes again
+            } elseif {[dict exists $open_nets $name]} {
                 dict set stubborn $name 1
             } elseif {$name ni {VDD VSS}} {
                 dict set blocking $name 1

@@ -10,8 +10,17 @@ every shape of the open nets (NETS with wiring, path ends extended by half the w
 special nets (SPECIALNETS, paths flush at their ends) and other nets on their layers, cut layers
 included, and lists each pair of different nets whose shapes overlap or abut, where one of them is open.
 
-usage: shorts.py --def routed_N.def --lef TECH.lef --open routed_nets_N.txt --out shorts_N.txt
-Each line of the output: OPEN_NET OTHER_NET LAYER x1 y1 x2 y2 (the overlap, DEF units).
+With --cell-lef (the cell and macro LEFs), it also puts every placed cell's pin shapes and a
+standard cell's obstructions on their layers, and lists each wire or via of any net, held or
+open, that overlaps or abuts a pin of another net or an obstruction. Some ASAP7 cells have pins
+on M2 (XNOR2x1 and XOR2x1 among them): sign-off's trace of the sixth route's GDS found three
+shorts where a held net's M2 wire or via lay on the M2 pin of a new XNOR2x1 that the placement
+had put under it, and the router, which saw the held wires as special, reported none.
+
+usage: shorts.py --def routed_N.def --lef TECH.lef [--cell-lef LEF ...] --open routed_nets_N.txt --out shorts_N.txt
+Each line of the output: NET OTHER_NET LAYER x1 y1 x2 y2 (the overlap, DEF units). For a short
+with a pin or an obstruction, NET is the wire's net and OTHER_NET the pin's, or '-' for a pin
+without a net or a cell's obstruction.
 """
 import argparse
 import re
@@ -80,6 +89,63 @@ def def_vias(text, vias):
         vias[match.group(1)] = rects
 
 
+def lef_macros(paths, dbu):
+    """master -> (width, height, pins {pin: (use, rects)}, obstruction rects) from cell LEFs."""
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if not size:
+                fail(f"{path}: macro {match.group(1)} has no SIZE")
+            cls = re.search(r"^\s*CLASS\s+(\S+)", body, re.M)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                use = re.search(r"^\s*USE\s+(\S+)\s*;", pin.group(2), re.M)
+                pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", lef_rects(pin.group(2), dbu, path))
+            obstruction = []
+            obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+            if obs and cls and cls.group(1) == "CORE":
+                obstruction = lef_rects(obs.group(1), dbu, path)
+            macros[match.group(1)] = (round(float(size.group(1)) * dbu), round(float(size.group(2)) * dbu),
+                                      pins, obstruction)
+    return macros
+
+
+def lef_rects(body, dbu, path):
+    rects = []
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer:
+            if len(words) < 5:
+                fail(f"{path}: cannot read '{line.strip()}'")
+            x1, y1, x2, y2 = (round(float(value) * dbu) for value in words[1:5])
+            rects.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif words[0] == "POLYGON":
+            fail(f"{path}: a POLYGON, which this script does not read")
+    return rects
+
+
+def placed(rect, x, y, width, height, orient):
+    """A master's rect at a DEF placement (x, y is the lower left of the placed cell)."""
+    layer, x1, y1, x2, y2 = rect
+    if orient == "N":
+        return layer, x + x1, y + y1, x + x2, y + y2
+    if orient == "FS":
+        return layer, x + x1, y + height - y2, x + x2, y + height - y1
+    if orient == "FN":
+        return layer, x + width - x2, y + y1, x + width - x1, y + y2
+    if orient == "S":
+        return layer, x + width - x2, y + height - y2, x + width - x1, y + height - y1
+    fail(f"orientation {orient}, which this script does not read")
+
+
 POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)"
 TOKEN = re.compile(POINT + r"|RECT\s+(\S+)?\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)"
                    r"|(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)(?:\s+(\d+))?|\+\s*SHAPE\s+\S+|\+\s*\S+|(MASK\s+\d+)|([A-Za-z_][\w\[\]]*)")
@@ -142,6 +208,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--cell-lef", nargs="*", default=[])
     parser.add_argument("--open", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -199,11 +266,76 @@ def main():
         for x1, y1, x2, y2, net in shapes:
             check(layer, x1, y1, x2, y2, net)
 
+    pin_pairs = {}
+    if args.cell_lef:
+        pin_pairs = pin_shorts(text, args.cell_lef, int(units.group(1)), vias, widths)
+    pairs.update(pin_pairs)
+
     with open(args.out, "w") as out:
         for key in sorted(pairs):
             out.write(" ".join(str(value) for value in pairs[key]) + "\n")
     print(f"shorts: {len(open_names)} open nets against {len(other_nets)} other nets and {specials} special nets, "
-          f"{len(pairs)} pairs of nets with shapes that overlap or abut")
+          f"{len(pairs) - len(pin_pairs)} pairs of nets with shapes that overlap or abut, "
+          f"{len(pin_pairs) if args.cell_lef else 'unchecked'} wires on a pin of another net or an obstruction")
+
+
+def pin_shorts(text, lef_paths, dbu, vias, widths):
+    """Wires and vias of every net against the pins of other nets and the cells' obstructions."""
+    macros = lef_macros(lef_paths, dbu)
+    connection = {}
+    for match in sections(text, "NETS"):
+        head = match.group(2).split("+", 1)[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            connection[(inst, pin)] = match.group(1)
+    wildcard = {}
+    for match in sections(text, "SPECIALNETS"):
+        head = match.group(2).split("+", 1)[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if inst == "*":
+                wildcard[pin] = match.group(1)
+            else:
+                connection[(inst, pin)] = match.group(1)
+    index = defaultdict(list)
+    cells = 0
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        fail("no COMPONENTS section")
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.S | re.M):
+        inst, master = match.group(1), match.group(2)
+        place = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", match.group(3))
+        if not place:
+            fail(f"component {inst} is not placed")
+        if master not in macros:
+            fail(f"component {inst}: master {master} is in no LEF given")
+        width, height, pins, obstruction = macros[master]
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        cells += 1
+        shapes = []
+        for pin, (use, rects) in pins.items():
+            net = connection.get((inst, pin)) or wildcard.get(pin) or "-"
+            shapes += [(rect, net, f"{inst}/{pin}") for rect in rects]
+        shapes += [(rect, "-", f"{inst}/OBS") for rect in obstruction]
+        for rect, net, where in shapes:
+            layer, x1, y1, x2, y2 = placed(rect, x, y, width, height, orient)
+            for bin_x in range(x1 // BIN, x2 // BIN + 1):
+                for bin_y in range(y1 // BIN, y2 // BIN + 1):
+                    index[(layer, bin_x, bin_y)].append((x1, y1, x2, y2, net, where))
+    pairs = {}
+
+    def check(layer, x1, y1, x2, y2, net):
+        for bin_x in range(x1 // BIN, x2 // BIN + 1):
+            for bin_y in range(y1 // BIN, y2 // BIN + 1):
+                for ox1, oy1, ox2, oy2, other, where in index.get((layer, bin_x, bin_y), ()):
+                    if other != net and ox1 <= x2 and x1 <= ox2 and oy1 <= y2 and y1 <= oy2:
+                        pairs.setdefault((net, other, where), (net, other, layer, max(x1, ox1), max(y1, oy1),
+                                                               min(x2, ox2), min(y2, oy2)))
+
+    for name in ("NETS", "SPECIALNETS"):
+        for match in sections(text, name):
+            for shape in net_shapes(match.group(2), vias, widths, name == "SPECIALNETS", match.group(1)):
+                check(*shape, match.group(1))
+    print(f"shorts: {cells} placed cells' pins and obstructions against every net's wires")
+    return pairs
 
 
 if __name__ == "__main__":
