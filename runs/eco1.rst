@@ -457,6 +457,52 @@ build/signoff/eco1_check`` on that database (SIGNOFF PARTIAL):
   are not among the wire and via shapes that it compares, so a check of pins and cell shapes is
   the next step.
 
+Seventh route
+-------------
+
+Cause of the three shorts. Sign-off's trace of the sixth route's GDS (``build/signoff/eco1_check``,
+its ``routing/shapes.tsv`` and the GDS read with KLayout around each pair) puts all three on M2,
+each between a held net's wire or via and the M2 pin of a new XNOR2x1: ``net15530``'s VIA23 on
+pin A of ``eco1_host_987`` (net ``_00896_``), ``net15985``'s M2 wire on pin B of
+``eco1_host_873`` (``eco1_host_net_1085``) and ``_20125_``'s VIA23 on pin B of ``eco1_host_894``
+(``eco1_host_net_1102``). ASAP7's XNOR2x1 (and XOR2x1) have pin shapes on M2; ``place.py`` takes
+every pin to be on M1 and lets held M2 wires pass over a cell with its pins' M1 and V1 clear (860
+cells so placed), and the router, which sees the held wires as special, reported none.
+``shorts.py`` now also puts every placed cell's pin shapes (and a standard cell's obstructions)
+on their layers and compares every wire and via of every net with them: on the sixth route's
+spliced layout it lists exactly these three pairs, in 63 s, and none of the wire-to-wire kind.
+
+Passes, by hand from the sixth route's ``routed_5.def`` in the order of ``route.sh`` (8 threads):
+
+- pass 6: the three held nets released, the three new nets routed afresh, and ``net12846`` (the
+  net of the slew miss, a BUFx5 driving one flop 130 um away, 285 ps in release 1.0 and 336.0 ps
+  along its start wiring) lifted: its start guides on M2 and M3 moved to M4 and M5, with boxes
+  on M1 to M5 at its pins. 121 and 0 markers, no short (1,002 s, 25.2 GB). After the
+  threshold-voltage repair ``q[488]`` D had 320.3 ps at SS (the flow's extraction), setup +0.3
+  ps, hold +4.7 ps. The slew check of the unrepaired route listed 7 nets over 288 ps (worst
+  328.2 ps), one of them new (``net12922``).
+- pass 7: ``net12846`` lifted again, to M6 and M7 (every horizontal guide on M6, every vertical
+  one on M7, widened by a further 0.3 um; pin boxes on M1 to M7), five other listed nets lifted
+  to M4 and M5 and ``net12922`` along its start wiring: 343, 30, 21, 3, 3 and 0 markers, no short
+  (1,095 s). ``q[488]`` D came under 300 ps, but ``net12922`` rose to 347.7 ps at ``q[492]`` D.
+  The slew check listed 3 nets, ``net12922`` and ``net13143`` over the limit.
+- pass 8: those three lifted to M6 and M7: 137, 6, 1 and 0 markers, no short (934 s). 4,306 nets
+  routed, 3,261 of them start nets (edit list 3,247 and 14 released; the goal allows 3,300).
+
+Extraction with the start resistances and the threshold-voltage repair (``logs/10_eco.log``):
+setup at SS -56.8 ps before and +0.2 ps after (release 1.0: +0.3), hold at FF +4.7 ps, 24 cells
+to SLVT for setup and 2 drivers of the 7 nets over 288 ps, no delay cell. The flow's extraction
+leaves three pins over 300 ps at SS and none over 320 (worst ``u_tracker.u_out.q[568]`` D 317.5
+ps). The slew check of the unrepaired route listed one net (``net12718``, 0 over 320 ps). Fill,
+GDS and the five views followed.
+
+Passes 7 and 8 lifted every net that the check listed again. ``route.sh`` was changed after
+them: from its second slew check it lifts only a net with a pin over the limit itself, and to M6
+and M7 at once, since one lift to M4 and M5 gained 16 ps and lifting nets under the limit gave a
+new slow net in each round. Under that rule pass 7 would have lifted ``net12846`` alone and pass
+8 ``net12922`` and ``net13143``. The database of this record comes from the passes above; the
+committed ``route.sh`` has not run from a clean build.
+
 Bench
 -----
 

@@ -22,9 +22,9 @@ foreach macro $macro_masters {
 # released before the router runs, since a router that has run in the session keeps them as
 # special nets (DRT-0218), and with the wires of the open nets that they named destroyed, so that
 # those are routed afresh. A pass after a clean one routes the slow nets again (slew_check.tcl).
-# The eighth pass is the last.
+# The tenth pass is the last.
 set route_pass 1
-set last_route_pass 8
+set last_route_pass 10
 if {[info exists ::env(ECO_ROUTE_PASS)]} {
     set route_pass $::env(ECO_ROUTE_PASS)
 }

@@ -26,6 +26,7 @@ while {[gets $guide_in line] >= 0} {
 close $guide_in
 
 set slow [dict create]
+set over [dict create]
 set other 0
 set worst 0.0
 foreach pin [get_pins -hierarchical *] {
@@ -41,6 +42,9 @@ foreach pin [get_pins -hierarchical *] {
     set name [[$iterm getNet] getName]
     if {[dict exists $guided $name]} {
         dict set slow $name 1
+        if {$slew > $slew_limit} {
+            dict set over $name 1
+        }
     } else {
         incr other
     }
@@ -48,5 +52,10 @@ foreach pin [get_pins -hierarchical *] {
 set out [open $eco_dir/reports/slow_nets.txt w]
 puts $out [join [dict keys $slow] \n]
 close $out
+# those over the limit itself, which route.sh lifts to M6 and M7 at once
+set out [open $eco_dir/reports/over_limit_nets.txt w]
+puts $out [join [dict keys $over] \n]
+close $out
+puts "eco1: [dict size $over] of them over [format %.0f $slew_limit] ps"
 puts "eco1: [dict size $slow] rerouted nets with a start wiring over [format %.0f $slew_target] ps at SS,\
     $other other pins over it, worst [format %.1f $worst] ps"
