@@ -80,3 +80,5 @@ eco1_route3,"0ea6f3a, graded sites, other nets' guides dropped",ECO route (chang
 eco1_function,"0ea6f3a, make eco1_function",sign-off function checks on the patched copy,,,,,,,"lock, design, bench 16/16, coverage 99.26/98.96%, mutants 96.7/100% (survivor 18 in the new search); 2337 s"
 eco1_old_rtl,"0ea6f3a, make eco1_old_rtl",release 1.1 bench on release 1.0 RTL,,,,,,,"bench 11 of 16: surplus, host, tracker, apb_reset, random seed 1 fail, as they must; 2183 s"
 ci_4f26be2,"4f26be2, .ci/run in a clean clone, empty environment",CI,,,,,,,"passed in 2385 s with two sign-off runs beside it"
+eco1_route7,"6af837f, passes 6-8 by hand from the sixth route",ECO route (held nets) and Vt repair,0.2,0.0,4.7,,0 (router in session),,"three held nets over new XNOR2x1 M2 pins released, slow nets lifted to M4-M7; no short; worst slew 317.5 ps SS (flow)"
+eco1_full7,"6af837f, signoff --record on the seventh route",sign-off waterbuck_dpc_eco1,0.244,,4.723,,811 router markers; 223 DRC,10382,"SIGNOFF FAIL: 28 passed, routing and drc fail (corner and end-of-line spacing in the ECO window); scan 32/32, measure passes"

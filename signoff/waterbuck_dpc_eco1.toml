@@ -66,9 +66,11 @@ reason = "the old next-state logic of the host table's generation and free-list 
 # (runs/eco1.rst): the mapped change has 1,045 cells and the old cone 343. The edit changes the
 # pins of 295 start nets. The route opens every other start net with a wire within 0.5 um of a
 # new cell, except nets within 75 ps of a setup miss, and its later passes release the held nets
-# that markers or shorts name: edit_db.tcl's list (reports/rerouted_nets.txt) holds 3,247 start
-# nets and the passes of the seventh route released 14 more, 3,261 in all, which the bound on
-# nets_rerouted rounds up.
+# that markers or shorts name: edit_db.tcl's list (reports/rerouted_nets.txt) holds 4,292 nets,
+# 3,247 start nets and the change's 1,045 new nets, and the passes of the seventh route released
+# 14 more, 4,306 in all, which the bound on nets_rerouted rounds up. (An earlier bound of 3,300
+# counted the start nets alone; sign-off's nets_rerouted counts the new nets' wiring too, 4,235
+# on the sixth route, runs/eco1.rst.)
 [[goal]]
 figure = "cells_added"
 max = 1045
@@ -83,7 +85,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3300
+max = 4400
 
 # functional mode first: it is the main mode
 [[mode]]

@@ -100,14 +100,20 @@ State of this commit (`runs/eco1.rst`):
   database read from DEF has none, and its first extraction had every via at 0 ohm), release
   1.0's threshold-voltage repair left +0.4 ps at SS (release 1.0: +0.3) and +4.8 ps of hold at FF
   (flow report), and sign-off's `slack` met every setup and hold item in both modes;
-- open: on the sixth route (the third route's passes, a pass for its two shorts found by
-  `eco/eco1/shorts.py`, and a pass that routed 31 slow rerouted nets along their release 1.0
-  wiring; 4,303 nets, 0 markers) setup is +0.3 ps at SS and hold +4.7 ps at FF, and sign-off's
-  `slack` and `frozen` pass, but `electrical` has one pin over the slew limit
-  (`u_tracker.u_out.q[488]` D, 336.0 ps against 320) and `lvs` three shorts between rerouted and
-  held nets that neither the router nor `shorts.py` reported (`signoff/pending`). The full
-  sign-off, the release run and the 1.1 column of the targets table are still to come, so
-  release 1.1 is not signed off.
+- closed on the seventh route (the sixth route's passes, then passes that released the three held
+  nets lying over M2 pins of new XNOR2x1 cells, which `eco/eco1/shorts.py` now finds, and routed
+  slow nets on M4 to M7; 4,306 nets): `signoff run signoff/waterbuck_dpc_eco1.toml --record`
+  (`build/signoff/eco1_full`, scripts and views of 6af837f) passes 28 checks, among them equiv,
+  frozen (no start cell moved), electrical (no pin over the slew limit), slack (setup +0.244 ps
+  at SS, hold +4.723 ps at FF), lvs (no short, no open), bench, coverage (99.26%, 98.96%),
+  mutants, gatesim, power (172.12 mW), ir (1.334%) and goals; `make eco1_scan_test` 32 of 32 and
+  `make eco1_measure` (clk insertion 307.2 ps, skew 72.4 ps, hold buffers 5.25%, SLVT 12.0%) pass;
+- open (`signoff/pending`): that run is SIGNOFF FAIL, since `routing` (811 router markers, corner
+  and end-of-line spacing on M2 to M5 in the ECO window, 699 of them between a rerouted and a
+  held net) and `drc` (223 errors there) fail. The route sessions hold the other nets as special
+  wires and their router did not judge these rules against them; the next step is a repair route
+  on the merged database. `make eco1_signoff` from a clean checkout and the release run are
+  still to come, so release 1.1 is not signed off and the targets table has no 1.1 column yet.
 
 ## RTL freeze
 
@@ -167,7 +173,11 @@ Open:
   entries held); a duplicate of a completion that is not its request's last is forwarded, since
   the block does not count bytes; a software trigger of a contained port while its
   release waits is ignored; adjacent RAS pulses merge, so the RAS controller must count cycles;
-- `TRACKER_ENTRIES` stays at 512, 14% over the cell estimate (`runs/synthesis_size.rst`).
+- `TRACKER_ENTRIES` stays at 512, 14% over the cell estimate (`runs/synthesis_size.rst`);
+- release 1.1's ECO tools: `eco/eco1/place.py` takes every cell pin to be on M1 and lets held M2
+  wires pass over a new cell whose M1 and V1 are clear, though XNOR2x1 and XOR2x1 have M2 pins
+  (the route stage's shorts check finds the result, and the route moves the held net); the route
+  sessions' router does not judge corner and end-of-line spacing against held wires (open above).
 
 ## Building and checking
 
