@@ -615,9 +615,11 @@ route removed and the ``nets_rerouted`` bound set to 4,400 before the run), 15:1
   172.09); IR drop 1.334% (9.34 mV); cells added 1,045, removed 343, resized 23, moved 0; nets
   rerouted 4,239;
 - routing: the router's checker, run afresh on the whole layout, finds 811 markers
-  (``routing/violations.txt``), all in the ECO window: corner spacing on M3 425, M2 132, M4 57, M5
-  4; end-of-line keep-out and spacing on M2 to M5 187; metal spacing on M4 and M5 6. 699 lie
-  between a rerouted net and a held net, 112 between two held nets;
+  (``routing/violations.txt``): corner spacing on M3 425, M2 132, M4 57, M5 4; end-of-line
+  keep-out and spacing on M2 to M5 187; metal spacing on M4 and M5 6. Each lies between a net
+  that the ECO route routed and a held net (a first count, 699 and 112 between two held nets,
+  compared net names without their escapes; corrected in the Spacing repair section), at x 0 to
+  160 um, most of them between 60 and 140 um;
 - drc: the deck finds 223 errors there (M2.S.6 46, M3.S.6 161, M4.S.2 14, M5.S.2 2, corner and
   line-end spacing).
 
@@ -632,9 +634,77 @@ at ``u_tracker.g_cpl_result[0].u_result.q[9]`` (limit 350), flop skew 72.4 ps (8
 pins 224.5 to 301.4 ps, pclk 132.7 ps and 16.0 ps; hold buffers 5.25% of cell area (7,475), SLVT
 12.0% (8,599 of 71,680 cells), utilization 54.1%; 8 and 3 passed.
 
+Spacing repair (eighth route)
+-----------------------------
+
+The routing markers of the seventh route lie between a wire that the held-net sessions routed
+and a wire that they held as a special wire, whose corner and end-of-line spacing their router
+did not judge. The repair is a stage of its own, ``eco/eco1/repair.sh``, on the merged database
+(``route.odb``), where every net is a regular net again; ``eco1.mk`` runs it after the merge,
+and ``10_route.odb`` is its result:
+
+- the check (``repair_route.tcl``, mode ``check``): the router's checker on the whole layout. In
+  one piece it took the session past the machine's 47 GB (killed at 49 GB, 228 s), so it runs in
+  upright strips that overlap by 2 um on a coarse gcell grid. Strip edges and grid lines give
+  false markers of their own (minimum width and end-of-line on a wire that an edge cuts; on one
+  grid they named 58 nets that the ECO did not route), so the check runs on two grids (1.87 um
+  in four strips, 2.43 um in three) and keeps the markers that both report. On the seventh
+  route: 915 and 894 markers, 811 in both, the same count as sign-off's ``routing`` check, every
+  one naming a rerouted net (512 nets); about 7 minutes and 13 GB a grid;
+- the pick (``wire_guides.py``): the rerouted nets that the markers name, each guided by its own
+  wiring, every wire and via shape widened by 1.14 um on its layer, so that a net lifted to M4
+  to M7 for slew stays there. A marker whose rerouted nets an earlier round routed also sends
+  its other regular nets, and a net routed in earlier rounds gets its margin once more for each;
+- the route (mode ``route``): those nets lose their wires and ``detailed_route`` runs on the
+  whole database. The router routes only nets without wires in its first three iterations and
+  keeps every other wire; from the fourth it repairs markers and may move a neighbour;
+- then the check again, up to five rounds; the stage fails on markers left after the fifth, an
+  antenna or an open net.
+
+Memory: the first try of round 1 (575 nets, picked by a one-grid check) reached 28 markers after
+eleven iterations (19 GB peak) and was killed at 49 GB in its twelfth, the first on "stubborn
+tiles"; a second round's fourth iteration (8 nets in one crowded spot) was killed so too, after
+its third had left 28 markers at 10 GB. The first round now stops after the eleventh iteration and
+later rounds after the third.
+
+Run (8 threads; ``repair.sh`` from round 0, then, after the first try of round 2 was killed and
+the iteration limit and the pick rule for later rounds were added, rounds 2 and on taken up with
+``ECO_REPAIR_FROM=2`` from round 1's database and check, round 2's list written again by the new
+rule):
+
+- round 0, check of the merged seventh route (``logs/eco1_repair_check_0.log``, 20:04 to 20:11):
+  811 markers (915 and 894 on the two grids), 512 rerouted nets named, none held alone;
+- round 1: 512 nets routed again, iterations 0 to 11 (58 min, 20.3 GB peak): the router's
+  count 4,811 after iteration 0, 29 after iteration 11; the check then finds 12 (124 and 99 on
+  the grids), all in one spot beside the host table's SRAM (``u_tracker.u_host.u_sram``, x 86 to
+  90 um, y 73 to 81 um): three shorts, a metal spacing against the SRAM's obstruction on M4 and
+  V4 cut spacing. Of the router's 29, the others are metal spacing between supply rails or
+  signal wires and the non-default-rule clock roots (``clknet_0_clk_root`` and the like), which
+  the check does not report, as sign-off's did not on the seventh route;
+- round 2: 9 nets (one of them, ``net12107``, held until then), iterations 0 to 3 (14 min,
+  18.4 GB): router 143, 61, 38, 21; check 4 (116 and 91);
+- round 3: 3 nets: router 26, 23, 29, 20 (20 min, 29.2 GB); check 3 (115 and 90);
+- round 4: 4 nets: router 42, 22, 20, 20 (14 min, 18.1 GB); check 3 (115 and 90): shorts of
+  ``net18726`` with ``eco1_host_net_296`` on M5 and with ``net12961`` on M6 and a V5 cut
+  spacing, in the same spot;
+- round 5: 3 nets (``eco1_host_net_296``, ``net12961``, ``net18726``), running when this record
+  was written.
+
+From round 2 on, the markers stay in that one spot and move between the nets that the rounds
+release there (``net18726``, a held net released in round 2, is in every marker of rounds 3 and
+4); three iterations a round leave each round's last shorts in place. The next attempt in that
+spot: more iterations for the later rounds with fewer threads (whether fewer threads keep the
+router's memory under the machine's 47 GB there has not been tried), and the held neighbours
+kept where they were instead of released.
+
+Check of the stage's own code on bad inputs: ``wire_guides.py`` stops on a marker without a
+``srcs`` line, on text before the first marker, on a report without a marker and on a picked net
+that the DEF does not hold (four scratch inputs, each exit 1 with its message).
+
 Not run
 -------
 
 ``make eco1_signoff`` has not run from a clean checkout: the route stages in this record were
-run by hand in the order of ``eco/eco1/eco1.mk``, and ``route.sh`` changed after passes 7 and 8
-(Seventh route). The release run of ``waterbuck_dpc_eco1`` has not run.
+run by hand in the order of ``eco/eco1/eco1.mk``, ``route.sh`` changed after passes 7 and 8
+(Seventh route), and ``repair.sh`` changed during its run (Spacing repair). Sign-off has not run
+on a repaired database, and the release run of ``waterbuck_dpc_eco1`` has not run.

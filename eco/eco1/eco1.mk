@@ -115,12 +115,20 @@ $(ECO1_WORK)/routed.def: $(ECO1_STAMPS)/route
 	    OPENROAD="openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit" eco/eco1/route.sh
 	test -f $@
 
-# their wiring in the edited layout, read back into a database
-$(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/routed.def $(ECO1_WORK)/tech_rc.txt eco/eco1/splice.py eco/eco1/merge.tcl
+# their wiring in the edited layout, read back into a database, and the spacing repair of that
+# database, where every net is regular (eco/eco1/repair.sh): the held-net sessions' router does
+# not judge corner spacing and end-of-line rules against the held wires
+$(ECO1_STAMPS)/repair: eco/eco1/repair.sh eco/eco1/repair_route.tcl eco/eco1/wire_guides.py eco/eco1/shorts.py \
+        flow/settings.tcl FORCE
+	$(flow_stamp)
+$(ECO1_FLOW)/10_route.odb: $(ECO1_WORK)/routed.def $(ECO1_WORK)/tech_rc.txt eco/eco1/splice.py eco/eco1/merge.tcl \
+        $(ECO1_STAMPS)/repair
 	python3 eco/eco1/splice.py --edited $(ECO1_WORK)/edited.def --routed $(ECO1_WORK)/routed.def \
 	    --nets $(ECO1_WORK)/reports/routed_nets.txt --out $(ECO1_WORK)/spliced.def
 	ECO_DIR=$(ECO1_WORK) $(ECO1_OPENROAD) -log $(ECO1_FLOW)/logs/eco1_merge.log eco/eco1/merge.tcl
-	cp $(ECO1_WORK)/route.odb $@
+	ECO_DIR=$(ECO1_WORK) ECO_FLOW=$(ECO1_FLOW) \
+	    OPENROAD="openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit" eco/eco1/repair.sh
+	cp $(ECO1_WORK)/repaired.odb $@
 
 # extraction and the release's threshold-voltage repair, which must insert no cell
 $(ECO1_FLOW)/10_eco.odb: $(ECO1_FLOW)/10_route.odb flow/10_extract.tcl flow/10_eco.tcl $(POST_SDC)

@@ -109,11 +109,17 @@ State of this commit (`runs/eco1.rst`):
   mutants, gatesim, power (172.12 mW), ir (1.334%) and goals; `make eco1_scan_test` 32 of 32 and
   `make eco1_measure` (clk insertion 307.2 ps, skew 72.4 ps, hold buffers 5.25%, SLVT 12.0%) pass;
 - open (`signoff/pending`): that run is SIGNOFF FAIL, since `routing` (811 router markers, corner
-  and end-of-line spacing on M2 to M5 in the ECO window, 699 of them between a rerouted and a
-  held net) and `drc` (223 errors there) fail. The route sessions hold the other nets as special
-  wires and their router did not judge these rules against them; the next step is a repair route
-  on the merged database. `make eco1_signoff` from a clean checkout and the release run are
-  still to come, so release 1.1 is not signed off and the targets table has no 1.1 column yet.
+  and end-of-line spacing on M2 to M5, each between a rerouted and a held net) and `drc` (223
+  errors on the same wires) fail. The route sessions hold the other nets as special wires and
+  their router did not judge these rules against them. The spacing repair stage
+  (`eco/eco1/repair.sh`, run by `make eco1_eco` after the merge) checks the merged database,
+  where every net is regular, on two gcell grids, and routes the rerouted nets that the markers
+  name again along their own wiring: in its run on the seventh route its check went from 811
+  markers to 12, 4, 3 and 3 in four rounds, all left in one crowded spot beside the host table's
+  SRAM, and the fifth round was running at this commit (runs/eco1.rst, Spacing repair). Sign-off
+  has not run on a repaired database. `make eco1_signoff` from a clean checkout and the release
+  run are still to come, so release 1.1 is not signed off and the targets table has no 1.1 column
+  yet.
 
 ## RTL freeze
 
@@ -177,7 +183,11 @@ Open:
 - release 1.1's ECO tools: `eco/eco1/place.py` takes every cell pin to be on M1 and lets held M2
   wires pass over a new cell whose M1 and V1 are clear, though XNOR2x1 and XOR2x1 have M2 pins
   (the route stage's shorts check finds the result, and the route moves the held net); the route
-  sessions' router does not judge corner and end-of-line spacing against held wires (open above).
+  sessions' router does not judge corner and end-of-line spacing against held wires, which the
+  repair stage must then mend on the merged database (open above); the router's check of the
+  whole die in one piece needs more than the machine's 47 GB, so the stage checks in strips on
+  two coarse grids and keeps the markers that both report, which may miss a marker that a strip
+  edge hides on both grids.
 
 ## Building and checking
 
@@ -222,7 +232,7 @@ sign-off's bench, coverage and mutant runs (about 52 minutes together, 36 minute
 | `make picture` | the layout picture above |
 | `make eco1_function`, `make eco1_four_state` | release 1.1: sign-off's function checks and the four-state run on the patched copy |
 | `make eco1_old_rtl` | release 1.1's bench on release 1.0's RTL, whose new run must fail |
-| `make eco1_eco` | release 1.1: release 1.0's database to `10_eco.odb`, then the change, its route, extraction, repair and a timing report of the changed paths |
+| `make eco1_eco` | release 1.1: release 1.0's database to `10_eco.odb`, then the change, its route, the spacing repair of the merged route, extraction, threshold-voltage repair and a timing report of the changed paths |
 | `make eco1_signoff` | release 1.1: the ECO, fill and views, the sign-off of `waterbuck_dpc_eco1` with `--record`, scan shift and measurements on the ECO database |
 | `make eco1_release` | release 1.1: sign-off's release bars for `waterbuck_dpc_eco1` |
 
