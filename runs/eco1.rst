@@ -687,8 +687,10 @@ rule):
 - round 4: 4 nets: router 42, 22, 20, 20 (14 min, 18.1 GB); check 3 (115 and 90): shorts of
   ``net18726`` with ``eco1_host_net_296`` on M5 and with ``net12961`` on M6 and a V5 cut
   spacing, in the same spot;
-- round 5: 3 nets (``eco1_host_net_296``, ``net12961``, ``net18726``), running when this record
-  was written.
+- round 5: 3 nets (``eco1_host_net_296``, ``net12961``, ``net18726``), their margins 1.14 to
+  5.7 um: iteration 0 was still running after 80 minutes (23:08 to 00:29), the last 40 minutes on
+  one thread, which points to a single worker in that spot that did not finish; the run was
+  stopped there as not converging, and the stage has no clean database yet.
 
 From round 2 on, the markers stay in that one spot and move between the nets that the rounds
 release there (``net18726``, a held net released in round 2, is in every marker of rounds 3 and

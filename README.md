@@ -116,7 +116,8 @@ State of this commit (`runs/eco1.rst`):
   where every net is regular, on two gcell grids, and routes the rerouted nets that the markers
   name again along their own wiring: in its run on the seventh route its check went from 811
   markers to 12, 4, 3 and 3 in four rounds, all left in one crowded spot beside the host table's
-  SRAM, and the fifth round was running at this commit (runs/eco1.rst, Spacing repair). Sign-off
+  SRAM; the fifth round's first router iteration did not end in 80 minutes there and was
+  stopped (runs/eco1.rst, Spacing repair). Sign-off
   has not run on a repaired database. `make eco1_signoff` from a clean checkout and the release
   run are still to come, so release 1.1 is not signed off and the targets table has no 1.1 column
   yet.
