@@ -4,14 +4,13 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-SIGNOFF_CONFIG := signoff/waterbuck_dpc.toml
+SIGNOFF_CONFIG := signoff/waterbuck_dpc_eco1.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci ci-flow test function four_state model scan_test measure signoff release bumps early views picture clean
 
 help:
-	@echo "make ci          checks run on every landing (function, four-state, flow to placement, early, floorplan,"
-	@echo "                 and function and four-state on release 1.1's patched copy)"
+	@echo "make ci          checks run on every landing (function, four-state, flow to placement, early, floorplan)"
 	@echo "make function    signoff lock, design, bench, coverage and mutants on the RTL"
 	@echo "make four_state  four-state reset simulation (Icarus)"
 	@echo "make model       Murphi protocol models (outside CI)"
@@ -19,13 +18,9 @@ help:
 	@echo "make views       every stage to GDS and the hand-off views"
 	@echo "make signoff     every stage to GDS, the full sign-off and the project's own measurements"
 	@echo "make release     every stage to GDS and sign-off's release bars"
-	@echo "make eco1_function   release 1.1: signoff lock, design, bench, coverage and mutants on the patched copy"
-	@echo "make eco1_signoff    release 1.1: release 1.0's database, the host-table ECO, views, sign-off and measurements"
-	@echo "make eco1_release    release 1.1: the ECO's sign-off release bars"
 
 include flow/flow.mk
 -include flow/post.mk
-include eco/eco1/eco1.mk
 
 # function checks on the RTL
 function:
@@ -89,10 +84,9 @@ signoff: views bumps
 release: views bumps
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
-# The checks on the RTL, those on release 1.1's patched copy and the flow to
-# placement share no file, so they run side by side.
+# The checks on the RTL and the flow to placement share no file, so they run side by side.
 ci:
-	$(MAKE) -j5 function four_state ci-flow eco1_function eco1_four_state
+	$(MAKE) -j3 function four_state ci-flow
 
 ci-flow: flow-place
 	$(MAKE) -j2 flow-check early

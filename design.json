@@ -76,7 +76,7 @@
    "+test=regs",
    "+test=prefix",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=surplus"
   ]
  },
  "spec": "doc/interface.rst",

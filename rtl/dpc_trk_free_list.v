@@ -1,7 +1,8 @@
 // Registered free-entry candidate of one table
 module dpc_trk_free_list #(
     parameter ENTRIES    = 128,
-    parameter INDEX_BITS = 7
+    parameter INDEX_BITS = 7,
+    parameter ROTATE     = 0
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -37,17 +38,48 @@ module dpc_trk_free_list #(
     // The current candidate is masked out of the search, so a take in this cycle never gets
     // the same index again in the next one, although its in-use flop is set only at the end of
     // the take.
+    wire [ENTRIES-1:0]    free_entries = ~in_use & ~cand_mask;
     wire                  next_found;
     wire [INDEX_BITS-1:0] next_index;
 
-    dpc_trk_first_one #(
-        .WIDTH     (ENTRIES),
-        .INDEX_BITS(INDEX_BITS)
-    ) u_first (
-        .bits (~in_use & ~cand_mask),
-        .found(next_found),
-        .index(next_index)
-    );
+    generate
+        if (ROTATE != 0) begin : g_rotate
+            // The search starts above the last candidate and wraps round, so a freed entry is
+            // handed out again only after every other free entry. The lower half of the search
+            // holds the entries above the candidate, the upper half all of them.
+            wire [ENTRIES-1:0]  above;
+            wire [INDEX_BITS:0] wide_index;
+
+            assign above[0] = 1'b0;
+
+            for (entry = 1; entry < ENTRIES; entry = entry + 1) begin : g_above
+                localparam [INDEX_BITS-1:0] ENTRY_INDEX = entry;
+                assign above[entry] = ENTRY_INDEX > cand_index;
+            end
+
+            dpc_trk_first_one #(
+                .WIDTH     (2 * ENTRIES),
+                .INDEX_BITS(INDEX_BITS + 1)
+            ) u_first (
+                .bits ({free_entries, free_entries & above}),
+                .found(next_found),
+                .index(wide_index)
+            );
+
+            assign next_index = wide_index[INDEX_BITS-1:0];
+
+            wire unused_wrap = wide_index[INDEX_BITS];
+        end else begin : g_lowest
+            dpc_trk_first_one #(
+                .WIDTH     (ENTRIES),
+                .INDEX_BITS(INDEX_BITS)
+            ) u_first (
+                .bits (free_entries),
+                .found(next_found),
+                .index(next_index)
+            );
+        end
+    endgenerate
 
     // refresh after a take or while empty
     always @(posedge clk) begin
@@ -58,8 +90,11 @@ module dpc_trk_free_list #(
         end
     end
 
+    // A rotating list starts from the top entry, so that its first search wraps to entry 0.
     always @(posedge clk) begin
-        if (take || !cand_valid) begin
+        if (ROTATE != 0 && !rst_n) begin
+            cand_index <= {INDEX_BITS{1'b1}};
+        end else if (take || !cand_valid) begin
             cand_index <= next_index;
         end
     end

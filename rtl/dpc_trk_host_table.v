@@ -57,10 +57,15 @@ module dpc_trk_host_table #(
 
     wire lookup_free = lookup_hit && lookup_last;
 
+    // A lookup and an abort never meet in one cycle, since an abort waits for a cycle without
+    // a lookup. One index therefore serves the SRAM read and the generation update.
+    wire [5:0] touch_index = lookup_valid ? lookup_index : abort_index;
+
     // row decoders
     wire [63:0] alloc_mask;
     wire [63:0] free_mask;
     wire [63:0] abort_mask;
+    wire [63:0] touch_mask;
 
     genvar entry;
     generate
@@ -69,12 +74,14 @@ module dpc_trk_host_table #(
             assign alloc_mask[entry] = alloc && cand_mask[entry];
             assign free_mask[entry]  = lookup_free && (lookup_index == ENTRY_INDEX);
             assign abort_mask[entry] = abort_commit && (abort_index == ENTRY_INDEX);
+            assign touch_mask[entry] = touch_index == ENTRY_INDEX;
         end
     endgenerate
 
     dpc_trk_free_list #(
         .ENTRIES   (64),
-        .INDEX_BITS(6)
+        .INDEX_BITS(6),
+        .ROTATE    (1)
     ) u_free (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -100,7 +107,9 @@ module dpc_trk_host_table #(
         .q      (valid)
     );
 
-    // An abort toggles the entry's generation, so a late completion for it misses.
+    // Every free toggles the entry's generation, so a completion for its earlier use misses.
+    // Only the enable waits for the hit. The data is formed from the index alone, to keep the
+    // hit decision off the D path of the 64 flops.
     dpc_trk_gated_reg #(
         .WIDTH(64),
         .RESET(1)
@@ -108,8 +117,8 @@ module dpc_trk_host_table #(
         .clk    (clk),
         .rst_n  (rst_n),
         .scan_en(scan_en),
-        .load   (abort_commit),
-        .d      (entry_gen ^ abort_mask),
+        .load   (abort_commit || lookup_free),
+        .d      (entry_gen ^ touch_mask),
         .q      (entry_gen)
     );
 
@@ -320,7 +329,7 @@ module dpc_trk_host_table #(
         .wr_addr(write_index),
         .wr_data({{(62 - PORT_BIT){1'b0}}, write_word}),
         .rd_en  (lookup_valid || abort_commit),
-        .rd_addr(lookup_valid ? lookup_index : abort_index),
+        .rd_addr(touch_index),
         .rd_data(read_word)
     );
 

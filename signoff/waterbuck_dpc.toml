@@ -1,3 +1,6 @@
+# Release 1.0's configuration. Release 1.0 is commit 0060488, whose RTL and build this names.
+# From release 1.1 the RTL of this tree is release 1.1's, which signoff/waterbuck_dpc_eco1.toml
+# signs off; this file stays for release 1.0's record in runs/signoff.csv.
 include = ["signoff/waterbuck_dpc.limits.toml", "signoff/waterbuck_dpc.bumps.toml"]
 design = "design.json"
 patience = 4

@@ -7,7 +7,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 2
+# 2% of the SS supply (0.63 V) is 12.6 mV, 1.8% of the 0.70 V supply that the ir check takes
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"

@@ -769,6 +769,14 @@
   // device completions marked by this completer ID answer host requests from before a core reset
   localparam bit [15:0] OLD_COMPLETER = 16'hD0D0;
 
+  // device completions that no host request may take: surplus completions and late answers
+  localparam bit [15:0] SURPLUS_COMPLETER = 16'h5E5E;
+
+  // host answers on e_req and completer aborts on e_scpl, kept while a test watches them
+  bit answer_watch = 1'b0;
+  dpc_tlp answers_seen[$];
+  bit [127:0] aborts_seen[$];
+
   task automatic monitor_ereq();
     if (e_req_valid && e_req_sop && !ereq_open && ereq_first_valid == 0) ereq_first_valid = cycle;
     if (e_req_valid && e_req_ready && e_req_sop && !ereq_open && e_req_hdr[28:24] == 5'b01010
@@ -794,6 +802,7 @@
       if (ereq_obs.beats > 64) bench_fail("e_req: TLP longer than 64 beats");
       if (e_req_eop) begin
         ereq_obs.t_eop = cycle;
+        if (answer_watch && ereq_obs.hdr[28:24] == 5'b01010) answers_seen.push_back(ereq_obs);
         model.ereq_observe(ereq_obs);
         ereq_open = 1'b0;
         ereq_first_valid = 0;
@@ -880,6 +889,7 @@
 
   task automatic monitor_escpl();
     if (e_scpl_valid && e_scpl_ready) begin
+      if (answer_watch) aborts_seen.push_back(e_scpl_hdr);
       check_abort_fields(e_scpl_hdr);
       model.escpl_observe(e_scpl_port, e_scpl_hdr);
       p2p_aborted(e_scpl_hdr);
