@@ -7,12 +7,13 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/waterbuck_dpc_eco1.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-flow test function four_state model scan_test measure signoff release bumps early views picture clean
+.PHONY: help ci ci-flow test function four_state apb_answer model scan_test measure signoff release bumps early views picture clean
 
 help:
 	@echo "make ci          checks run on every landing (function, four-state, flow to placement, early, floorplan)"
 	@echo "make function    signoff lock, design, bench, coverage and mutants on the RTL"
 	@echo "make four_state  four-state reset simulation (Icarus)"
+	@echo "make apb_answer  APB answer crossing under a core reset (Icarus)"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make flow-place  synthesis, floorplan, grid, taps, scan flops and placement"
 	@echo "make views       every stage to GDS and the hand-off views"
@@ -28,6 +29,9 @@ function:
 
 four_state:
 	bash tests/four_state/run.sh
+
+apb_answer:
+	bash tests/apb_answer/run.sh
 
 # rumur is Debian's Murphi model checker
 model:
@@ -86,7 +90,7 @@ release: views bumps
 
 # The checks on the RTL and the flow to placement share no file, so they run side by side.
 ci:
-	$(MAKE) -j3 function four_state ci-flow
+	$(MAKE) -j4 function four_state apb_answer ci-flow
 
 ci-flow: flow-place
 	$(MAKE) -j2 flow-check early

@@ -702,15 +702,17 @@ or break the order.
      - The block consumes the digest and clears TD on every TLP that it sends on ``e_req``, so a
        peer-to-peer write leaves the block without ECRC.
    * - devices
-     - Answer a host request within the timeout that was in force when it was sent, and never
-       after its completer abort.
-     - A late answer can be taken as the answer to a later request that holds the same host
-       entry.
+     - Answer a host request within the timeout that was in force when it was sent on ``w_out``,
+       and never after its completer abort.
+     - The block aborts no request before it was sent and holds an aborted entry until the answers
+       already buffered for its port have passed, but an answer sent after the abort can still be
+       taken as the answer to a later request that holds the same host entry.
 
 Software sets ``HOST_TIMEOUT`` so that host entries time out before the host's own completion
 timeout, and the host then sees the block's completer abort. A timer tick is
-(``HOST_TIMEOUT`` + 1) × 256 cycles, and an entry times out two to three ticks after it was
-taken. At the reset value (0x3F) a tick is 14.9 us and an entry times out after 29.8 to 44.7 us.
+(``HOST_TIMEOUT`` + 1) × 256 cycles, and an entry times out two to three ticks after its request
+left on ``w_out``. A request that waits for a stalled ``w_out`` does not age, so the host's own
+timeout must also cover the longest stall of ``w_out``. At the reset value (0x3F) a tick is 14.9 us and an entry times out after 29.8 to 44.7 us.
 The largest setting gives up to 45.8 ms.
 
 As an example of the digest, the 3-dword MWr with TD set, Length 1, requester 0x0100, First DW BE 0xF, address

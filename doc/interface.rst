@@ -424,8 +424,9 @@ its tag replaced by an 8-bit host tag: bit 7 the reset
 generation, bit 6 the entry's own generation, bits 5:0 the entry index, and T9 and T8 clear. Its
 data dword goes in ``w_out_data[31:0]``. The value of the entry generations after a core reset is not
 part of the interface, so a device must return the tag as it received it and must not expect a
-particular bit 6 in the first tag of an entry. ``e_hreq_ready`` is low while every entry is in use, while the requests already taken could
-claim every remaining entry, and for one host timeout after a core reset (below).
+particular bit 6 in the first tag of an entry. ``e_hreq_ready`` is low while every entry is in use or held after an abort (below), while the
+requests already taken could claim every remaining entry, and for one host timeout after a core
+reset (below).
 
 The device's completion enters on ``w_in``, is checked and gated like any TLP, and is looked up
 by its tag when the gate releases it. A completion dropped at the gate (by a failed check, at or
@@ -440,15 +441,26 @@ An entry is answered with a completer abort and freed when its port is contained
 when it times out. A timer advances one step every 256 cycles and ticks at the end of a step
 once the steps since its last tick, counted from 0, have reached ``HOST_TIMEOUT``, so it ticks
 every (``HOST_TIMEOUT`` + 1) × 256 cycles while the register is not written. A write takes
-effect at the next step. An entry times out at the third tick after it was allocated, so between
-2 and 3 tick periods. Aborts leave
-``e_scpl`` at most one every three cycles, so when many entries expire together the last abort
-can follow its tick by about 200 cycles, more under ``e_scpl_ready`` backpressure. When the device
+effect at the next step. An entry ages only once its request has transferred on ``w_out``, and
+times out at the third tick after that, so between 2 and 3 tick periods after the device got the
+request. No entry is aborted before its request has transferred on ``w_out`` or has been dropped
+in the block because its port was contained, so no host request is sent after its completer
+abort. Aborts from the host table (timeouts and host walks) leave ``e_scpl`` at most one every
+three cycles, so when many entries expire together the last abort can follow its tick by about
+200 cycles, more under ``e_scpl_ready`` backpressure. The abort of a request to a contained port,
+answered from its input slot, can follow the previous abort after two cycles. When the device
 splits its answer into several completions and the entry times out or its port is contained before
 the last one, the completions already looked up are still forwarded on ``e_req``, the abort ends
 the request on ``e_scpl``, and the remaining completions are dropped. The abort can leave
 ``e_scpl`` while such a completion still waits for ``e_req_ready``. The order between the two
 ports is not defined, and a receiver must not depend on it.
+
+An entry freed by an abort is held, and handed out again only once every TLP of its port whose
+first beat was accepted on ``w_in`` before the abort appeared on ``e_scpl`` has passed the gate.
+A device answer that was sent in time but still waits in the buffer (under ``e_req_ready``
+backpressure, for example) therefore reaches its lookup while the entry is held. It misses, is
+dropped and sets error bit 3, and never answers a later request. A held entry counts as in use
+for ``e_hreq_ready``.
 
 In release 1.0 an abort toggles the entry's own generation, so a late completion for it misses and
 is dropped with error bit 3. The entry generation is a single bit, so after a second abort of the
@@ -459,8 +471,9 @@ until the entry has been aborted once more.
 
 From release 1.1 the entry generation toggles at every free, by the last completion as well as by
 an abort. The table chooses the next entry when it hands one out: the first entry above it that
-is free at that moment, wrapping from 63 to 0. After a core reset the first request takes entry 0,
-and when every entry was in use the search starts again from entry 0. An entry is handed out only
+is free at that moment, wrapping from 63 to 0. After a core reset the first request takes entry 0.
+When every entry was in use, the next request takes the first entry freed after that, and the
+lowest of those freed in one cycle. An entry is handed out only
 after its free has taken effect, so a new request always carries the new generation. A
 completion for an earlier use of an entry, such as one beyond the Byte Count of its request or
 one after the request's completer abort, therefore misses, is dropped and sets error bit 3 of
@@ -713,8 +726,9 @@ With the log full the record is lost and OVERFLOW is set, and the records alread
    * - [159:128]
      - its prefix (0 when absent)
    * - [223:160]
-     - timestamp: a 64-bit count of ``clk`` cycles that reads 0 in the first cycle after the core
-       leaves reset, taken four cycles after the cycle in which the TLP's last beat was accepted
+     - timestamp: a 64-bit count of ``clk`` cycles. A TLP whose last beat transfers at edge *A*,
+       counting edges as in Resets (edge 0 is the first rising edge of ``clk`` at which ``rst_n``
+       is high), gets *A* + 2. For a TLP closed by a first beat, that beat counts as its last.
    * - [230:224]
      - the TLP's unmasked error bits
    * - [231]
@@ -754,7 +768,8 @@ Resets
        outputs are low from just after edge 1 and the ``valid`` outputs, ``w_in_np_credit`` and
        the ``ras`` outputs from edge 2 (edges counted from the fall of ``rst_n``, below), and all
        stay low until the core leaves reset. Every APB access that is waiting or that begins while
-       the synchronized reset is low completes with ``apb_pslverr``.
+       the synchronized reset is low completes with ``apb_pslverr``, except one that the core
+       answered before its reset (see Where requests meet).
        After ``rst_n`` rises, ``e_hreq_ready`` stays low for one host timeout (see Host requests
        and the host table).
    * - ``presetn`` alone
@@ -824,11 +839,17 @@ Where requests meet
        by the level of ``w_contain[p]`` in the cycle it was accepted, apart from completions for
        marked read-table entries.
    * - A host request whose port is contained after it took its entry
-     - It is not sent on ``w_out``, and the host walk answers it with a completer abort.
+     - It is not sent on ``w_out``, and the host walk answers it with a completer abort. One
+       already offered on ``w_out`` (``w_out_valid`` high) when ``w_contain[p]`` rises stays
+       offered until it transfers, and the walk's abort follows the transfer.
    * - A host request accepted while its port is contained (except in the four cycles before
        ``w_contain[p]`` falls), or waiting for ``w_out`` when its port becomes contained
-     - It is never sent on ``w_out`` and gets exactly one completer abort, even if the release
-       takes effect first.
+     - It is not sent on ``w_out`` and gets exactly one completer abort, even if the release
+       takes effect first. One already offered on ``w_out`` when ``w_contain[p]`` rises stays
+       offered until it transfers, and still gets exactly one completer abort.
+   * - A host entry that times out while its request waits for ``w_out``
+     - It does not age until the request has transferred, so the request is sent and times out
+       two to three ticks later.
    * - Record write and APB read of ``LOG_DATA`` on one log
      - The write goes first, and the read returns the record as written.
    * - Software trigger and a triggering TLP
@@ -854,7 +875,9 @@ Where requests meet
    * - A completion and an abort for one host entry
      - A lookup in the same cycle goes first. Whichever frees the entry first ends the request,
        and completions forwarded before an abort stay forwarded. A completion that misses because
-       of the abort is dropped and sets error bit 3.
+       of the abort is dropped and sets error bit 3. The entry is not handed out again while a
+       TLP of its port accepted before the abort is still buffered, so such a completion never
+       answers a later request.
    * - ``e_cpl`` and ``e_hreq`` accepted in one cycle
      - The ``e_cpl`` TLP goes first on ``w_out``.
    * - A status bit set by hardware and cleared by APB in one cycle
@@ -889,6 +912,11 @@ Where requests meet
      - TLPs whose last beat was accepted before the access began are judged by the old value, and
        TLPs whose first beat was accepted after ``apb_pready`` by the new one. For the TLPs
        between, the order is free. The mask of bit 3 applies at the host lookup instead.
+   * - An APB access that the core answered just before a core reset
+     - The access was performed. The APB side completes it with the core's answer when it takes
+       the answer while ``pclk_core_rst_n`` is still high, and with ``apb_pslverr`` and read data
+       0 when ``pclk_core_rst_n`` is already low. The answer does not change while the APB side
+       may be taking it, since only the next answer replaces it.
    * - An APB access whose setup phase meets the end of a core reset
      - An access whose request would be raised while ``pclk_core_rst_n`` is low completes with
        ``apb_pslverr``, reads 0 and writes nothing. Once ``pclk_core_rst_n`` is high, accesses

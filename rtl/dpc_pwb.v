@@ -58,6 +58,8 @@ module dpc_pwb (
     input  wire [9:0]   trk_hlook_host_tag,
     output wire [3:0]   pwb_hwalk_ok,
     input  wire [3:0]   trk_walk_busy,
+    input  wire [3:0]   trk_abort_fence,
+    output wire [3:0]   pwb_drained,
 
     // fabric requests
     output wire         e_req_valid,
@@ -293,6 +295,8 @@ module dpc_pwb (
         .pwb_np_drop        (pwb_np_drop),
         .trk_walk_busy      (trk_walk_busy),
         .pwb_hwalk_ok       (pwb_hwalk_ok),
+        .trk_abort_fence    (trk_abort_fence),
+        .pwb_drained        (pwb_drained),
         .chk_seq_next       (chk_seq_next),
         .reg_sw_trigger     (reg_sw_trigger),
         .reg_release        (reg_release),

@@ -31,6 +31,8 @@ module dpc_pwb_gate (
     output reg         pwb_np_drop,
     input  wire [3:0]  trk_walk_busy,
     output wire [3:0]  pwb_hwalk_ok,
+    input  wire [3:0]  trk_abort_fence,
+    output wire [3:0]  pwb_drained,
 
     // containment
     input  wire [39:0] chk_seq_next,
@@ -89,6 +91,7 @@ module dpc_pwb_gate (
             reg [1:0] reason;
             reg [7:0] buffered;
             reg [7:0] unblocked;
+            reg [7:0] fenced;
 
             wire at_gate = advance && head_port == PORT;
             wire arriving = new_tlp && new_port == PORT;
@@ -108,6 +111,18 @@ module dpc_pwb_gate (
 
             wire [7:0] buffered_in = buffered + {7'd0, arriving};
             wire [7:0] unblocked_in = unblocked + {7'd0, arriving && !new_blocked};
+            wire [7:0] buffered_next = at_gate ? buffered_in - 8'd1 : buffered_in;
+
+            // TLPs of the port still ahead of those buffered after the last host abort
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    fenced <= 8'd0;
+                end else if (trk_abort_fence[port]) begin
+                    fenced <= buffered_next;
+                end else if (at_gate && fenced != 8'd0) begin
+                    fenced <= fenced - 8'd1;
+                end
+            end
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -127,7 +142,7 @@ module dpc_pwb_gate (
                         passed <= passed + 10'd1;
                     end
 
-                    buffered <= at_gate ? buffered_in - 8'd1 : buffered_in;
+                    buffered <= buffered_next;
                     unblocked <= (at_gate && !head_blocked) ? unblocked_in - 8'd1 : unblocked_in;
 
                     if (pwb_contained[port]) begin
@@ -167,6 +182,7 @@ module dpc_pwb_gate (
             assign pwb_mark[10 * port +: 10] = mark;
             assign pwb_reason[2 * port +: 2] = reason;
             assign pwb_hwalk_ok[port] = pwb_contained[port] && unblocked == 8'd0;
+            assign pwb_drained[port] = fenced == 8'd0;
         end
     endgenerate
 

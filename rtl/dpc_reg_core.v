@@ -279,20 +279,17 @@ module dpc_reg_core (
                             global_space ? global_read :
                                            32'd0;
 
-    // Answer. The error bit resets to 1, so that a read caught by a core reset between the
-    // acknowledge and its capture in pclk completes with pslverr.
+    // Answer. It has no reset, because the APB side may be capturing it when a core reset
+    // comes, and it changes only with the next answer, once that side has let go.
     dpc_clock_gate u_answer_gate (
         .clk        (clk),
-        .enable     (answer | !rst_n),
+        .enable     (answer),
         .test_enable(scan_en),
         .gated_clk  (answer_clk)
     );
 
     always @(posedge answer_clk) begin
-        if (!rst_n) begin
-            ack_rdata <= 32'd0;
-            ack_error <= 1'b1;
-        end else if (log_answer) begin
+        if (log_answer) begin
             ack_rdata <= log_rd_data;
             ack_error <= 1'b0;
         end else begin

@@ -33,6 +33,8 @@ module dpc_tracker #(
     input  wire [3:0]          pwb_contain_start,
     input  wire [3:0]          pwb_hwalk_ok,
     output wire [3:0]          trk_walk_busy,
+    output wire [3:0]          trk_abort_fence,
+    input  wire [3:0]          pwb_drained,
 
     output reg                 trk_unexp_valid,
     output reg  [1:0]          trk_unexp_port,
@@ -561,6 +563,10 @@ module dpc_tracker #(
     wire [3:0]  host_port_busy;
     wire        host_alloc_last;
     wire        host_settled;
+    reg         host_sent;
+    reg  [5:0]  host_sent_index;
+    reg         host_dropped;
+    reg  [5:0]  host_dropped_index;
 
     // completer aborts
     // The abort register is loaded only while e_scpl is empty, so the load is certain and the
@@ -593,6 +599,12 @@ module dpc_tracker #(
         .abort_ready     (host_abort_ready),
         .abort_commit    (abort_table_go),
         .read_word       (host_read_word),
+        .sent_valid      (host_sent),
+        .sent_index      (host_sent_index),
+        .dropped_valid   (host_dropped),
+        .dropped_index   (host_dropped_index),
+        .abort_fence     (trk_abort_fence),
+        .port_drained    (pwb_drained),
         .port_busy       (host_port_busy),
         .use_count       (trk_host_use),
         .alloc_last      (host_alloc_last),
@@ -847,6 +859,28 @@ module dpc_tracker #(
     always @(posedge clk) begin
         out_ready_last <= w_out_ready;
         out_was_empty  <= !w_out_valid;
+    end
+
+    // host requests leaving the block, for the host table's ages and aborts
+    reg out_host;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_host     <= 1'b0;
+            host_sent    <= 1'b0;
+            host_dropped <= 1'b0;
+        end else begin
+            if (out_load) begin
+                out_host <= offer_host;
+            end
+            host_sent    <= w_out_valid && w_out_ready && out_host;
+            host_dropped <= host_skip_pop && host_ready[host_head_now];
+        end
+    end
+
+    always @(posedge clk) begin
+        host_sent_index    <= w_out_hdr[45:40];
+        host_dropped_index <= host_entry[7*host_head_now +: 6];
     end
 
     // slot bookkeeping and ready flops

@@ -25,6 +25,13 @@ module dpc_trk_host_table #(
     input  wire        abort_commit,
     output wire [63:0] read_word,
 
+    input  wire        sent_valid,
+    input  wire [5:0]  sent_index,
+    input  wire        dropped_valid,
+    input  wire [5:0]  dropped_index,
+    output wire [3:0]  abort_fence,
+    input  wire [3:0]  port_drained,
+
     output wire [3:0]  port_busy,
     output reg  [6:0]  use_count,
     output reg         alloc_last,
@@ -32,6 +39,8 @@ module dpc_trk_host_table #(
 );
 
     wire [63:0]  valid;
+    wire [63:0]  left;
+    wire [63:0]  held;
     wire [63:0]  entry_gen;
     wire [127:0] entry_port;
     wire [127:0] entry_age;
@@ -66,6 +75,9 @@ module dpc_trk_host_table #(
     wire [63:0] free_mask;
     wire [63:0] abort_mask;
     wire [63:0] touch_mask;
+    wire [63:0] left_mask;
+    wire [63:0] unhold_mask;
+    wire [3:0]  unhold;
 
     genvar entry;
     generate
@@ -75,6 +87,9 @@ module dpc_trk_host_table #(
             assign free_mask[entry]  = lookup_free && (lookup_index == ENTRY_INDEX);
             assign abort_mask[entry] = abort_commit && (abort_index == ENTRY_INDEX);
             assign touch_mask[entry] = touch_index == ENTRY_INDEX;
+            assign left_mask[entry]  = (sent_valid && sent_index == ENTRY_INDEX) ||
+                                       (dropped_valid && dropped_index == ENTRY_INDEX);
+            assign unhold_mask[entry] = unhold[entry_port[2*entry +: 2]];
         end
     endgenerate
 
@@ -85,7 +100,7 @@ module dpc_trk_host_table #(
     ) u_free (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_use    (valid),
+        .in_use    (valid | held),
         .take      (alloc),
         .cand_valid(cand_valid),
         .cand_index(cand_index),
@@ -105,6 +120,37 @@ module dpc_trk_host_table #(
         .load   (alloc || lookup_free || abort_commit),
         .d      ((valid & ~free_mask & ~abort_mask) | alloc_mask),
         .q      (valid)
+    );
+
+    // An entry ages, and can be aborted, only once its request has left the block: sent on
+    // w_out, or dropped from the input slots because its port was contained. A request still
+    // on its way out is never aborted under it.
+    dpc_trk_gated_reg #(
+        .WIDTH(64),
+        .RESET(0)
+    ) u_left (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .load   (alloc || sent_valid || dropped_valid),
+        .d      ((left & ~alloc_mask) | left_mask),
+        .q      (left)
+    );
+
+    // An aborted entry is held until every TLP of its port that was buffered at the abort has
+    // passed the gate. An answer already accepted then misses at its lookup instead of matching
+    // the entry's next request once the one-bit generation comes round. The gate opens on the
+    // registered abort candidate, since the commit itself arrives too late for its enable.
+    dpc_trk_gated_reg #(
+        .WIDTH(64),
+        .RESET(1)
+    ) u_held (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .load   (abort_found || (held != 64'd0)),
+        .d      ((held & ~unhold_mask) | abort_mask),
+        .q      (held)
     );
 
     // Every free toggles the entry's generation, so a completion for its earlier use misses.
@@ -131,7 +177,7 @@ module dpc_trk_host_table #(
             port_next[2*slot +: 2] = alloc_mask[slot] ? alloc_port : entry_port[2*slot +: 2];
             if (alloc_mask[slot]) begin
                 age_next[2*slot +: 2] = 2'd0;
-            end else if (tick && valid[slot] && entry_age[2*slot +: 2] != 2'd3) begin
+            end else if (tick && valid[slot] && left[slot] && entry_age[2*slot +: 2] != 2'd3) begin
                 age_next[2*slot +: 2] = entry_age[2*slot +: 2] + 2'd1;
             end else begin
                 age_next[2*slot +: 2] = entry_age[2*slot +: 2];
@@ -210,7 +256,7 @@ module dpc_trk_host_table #(
 
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : g_need
-            assign abort_need[entry] = valid[entry] &&
+            assign abort_need[entry] = valid[entry] && left[entry] &&
                                        (entry_age[2*entry +: 2] == 2'd3 || walk_ok[entry_port[2*entry +: 2]]);
         end
     endgenerate
@@ -267,6 +313,10 @@ module dpc_trk_host_table #(
         free_port_last  <= lookup_port;
     end
 
+    // The abort's port also starts the gate's count of that port's buffered TLPs. Its held
+    // entries are let go once the count is out, but never in the cycle that restarts it.
+    wire [27:0] held_count;
+
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
@@ -275,27 +325,41 @@ module dpc_trk_host_table #(
             wire       port_free  = free_last && !abort_read && free_port_last == PORT_INDEX;
             wire       port_abort = abort_read && abort_port == PORT_INDEX;
             reg  [6:0] count;
+            reg  [6:0] held_entries;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count <= 7'd0;
+                    count        <= 7'd0;
+                    held_entries <= 7'd0;
                 end else begin
-                    count <= count + {6'd0, port_alloc} - {6'd0, port_free} - {6'd0, port_abort};
+                    count        <= count + {6'd0, port_alloc} - {6'd0, port_free} - {6'd0, port_abort};
+                    held_entries <= unhold[port] ? 7'd0 : held_entries + {6'd0, port_abort};
                 end
             end
 
-            assign port_busy[port] = count != 7'd0;
+            assign port_busy[port]         = count != 7'd0;
+            assign abort_fence[port]       = port_abort;
+            assign unhold[port]            = port_drained[port] && !port_abort;
+            assign held_count[7*port +: 7] = unhold[port] ? held_entries : 7'd0;
         end
     endgenerate
 
-    // entries in use, an allocation counted a cycle late
+    // entries in use or held, an allocation counted a cycle late
+    reg       lookup_free_last;
+    reg [6:0] unheld;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            free_last <= 1'b0;
-            use_count <= 7'd0;
+            free_last        <= 1'b0;
+            lookup_free_last <= 1'b0;
+            unheld           <= 7'd0;
+            use_count        <= 7'd0;
         end else begin
-            free_last <= lookup_free || abort_commit;
-            use_count <= use_count + {6'd0, alloc_last} - {6'd0, free_last};
+            free_last        <= lookup_free || abort_commit;
+            lookup_free_last <= lookup_free;
+            unheld           <= held_count[0 +: 7] + held_count[7 +: 7] + held_count[14 +: 7] +
+                                held_count[21 +: 7];
+            use_count        <= use_count + {6'd0, alloc_last} - {6'd0, lookup_free_last} - unheld;
         end
     end
 

@@ -148,6 +148,8 @@ module waterbuck_dpc #(
     wire [3:0]   pwb_contain_start;
     wire [3:0]   pwb_hwalk_ok;
     wire [3:0]   trk_walk_busy;
+    wire [3:0]   trk_abort_fence;
+    wire [3:0]   pwb_drained;
 
     // Registers to the other units
     wire [27:0]  cfg_err_mask;
@@ -299,6 +301,8 @@ module waterbuck_dpc #(
         .pwb_contained      (pwb_contained),
         .pwb_contain_start  (pwb_contain_start),
         .pwb_hwalk_ok       (pwb_hwalk_ok),
+        .trk_abort_fence    (trk_abort_fence),
+        .pwb_drained        (pwb_drained),
         .pwb_mark           (pwb_mark),
         .pwb_reason         (pwb_reason),
         .pwb_release_pending(pwb_release_pending),
@@ -355,6 +359,8 @@ module waterbuck_dpc #(
         .pwb_contain_start    (pwb_contain_start),
         .pwb_hwalk_ok         (pwb_hwalk_ok),
         .trk_walk_busy        (trk_walk_busy),
+        .trk_abort_fence      (trk_abort_fence),
+        .pwb_drained          (pwb_drained),
         .trk_unexp_valid      (trk_unexp_valid),
         .trk_unexp_port       (trk_unexp_port),
         .trk_fabric_unexpected(trk_fabric_unexpected),

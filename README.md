@@ -139,7 +139,7 @@ bench case can fail before it:
 | `apb_pready` and `apb_pslverr` gated with the synchronized `presetn` | sign-off's gate-level simulation, review D9 | 14d948f |
 | `e_hreq_ready` low for one host timeout after every core reset | review S6 | 14d948f |
 | a completer abort carries the Byte Count of the whole read | review D5 | 14d948f |
-| a host request offered to a stalled `w_out` is withdrawn once its port is contained | sign-off's gate-level simulation from the all-ones start | ddff465 |
+| a host request not yet on `w_out` is not sent once its port is contained | sign-off's gate-level simulation from the all-ones start | ddff465 |
 | `w_in_ready`, `e_cpl_ready` and `e_hreq_ready` gated with the synchronized core reset | review D10 | ddff465 |
 | no APB request for an access that begins while the APB side sees the core in reset | review D11 | ddff465 |
 | the APB side holds only the write-data and strobe bits that the register core reads (`{pwdata[31], pwdata[15:0]}`, `{pstrb[3], pstrb[1:0]}`), and the tracker lookup holds its function bit only with 11-bit tags: 17 never-read flops fewer | sign-off's `rtl` check: its reading of the RTL removed them, synthesis kept them | 9dfbc34 |
