@@ -297,6 +297,7 @@ package dpc_model_pkg;
     bit [1:0] port = 0;
     bit [9:0] host_tag = 0;
     longint t_accept = 0;
+    longint t_sent = -1;
     int timeout_cycles = 0;
     bit forwarded = 0;
     bit dropped_at_wout = 0;
@@ -310,6 +311,8 @@ package dpc_model_pkg;
     bit must_abort = 0;
     int order = 0;
     longint t_end = 0;
+    bit held = 0;
+    longint t_unheld = -1;
   endclass
 
   // one TLP accepted on w_in, in buffer order
@@ -325,6 +328,7 @@ package dpc_model_pkg;
     host_rec host;
     bit has_host = 0;
     bit host_last = 0;
+    bit unexpected_open = 0;
     bit window = 0;
     int window_id = 0;
     int index = 0;
@@ -434,6 +438,14 @@ package dpc_model_pkg;
     host_rec host_last_taken;
     host_rec host_index_taker[int];
 
+    // Entries freed by an abort stay held until the TLPs that their port had buffered at the
+    // latest abort of that port have left. The bench tells whether a TLP is half accepted on w_in.
+    host_rec held_recs[$];
+    bit port_holding[4];
+    int port_hold_index[4];
+    bit win_partial;
+    longint unseen_entry_free;
+
     // RAS pulses
     pulse_exp pulses[$];
     longint pulse_times[$];
@@ -484,6 +496,7 @@ package dpc_model_pkg;
       wout_now_valid = 0;
       wout_now_port = 0;
       wout_now_hdr = 0;
+      win_partial = 0;
       reset_state();
     endfunction
 
@@ -528,6 +541,12 @@ package dpc_model_pkg;
       host_accepted = 0;
       host_last_taken = null;
       host_index_taker.delete();
+      held_recs.delete();
+      unseen_entry_free = -1;
+      for (int p = 0; p < 4; p++) begin
+        port_holding[p] = 0;
+        port_hold_index[p] = 0;
+      end
       pulses.delete();
       pulse_times.delete();
       pulse_severities.delete();
@@ -550,6 +569,11 @@ package dpc_model_pkg;
 
     function int host_timeout_cycles();
       return (int'(host_timeout) + 1) * 256;
+    endfunction
+
+    // an entry ages from the w_out transfer of its request and times out at the third tick
+    function bit host_timed_out(host_rec rec, int slack);
+      return rec.t_sent >= 0 && now >= rec.t_sent + 2 * rec.timeout_cycles - slack;
     endfunction
 
     // ------------------------------------------------------------------
@@ -754,7 +778,7 @@ package dpc_model_pkg;
         item.fate = FATE_DROP;
         return;
       end
-      late = now >= match.t_accept + 2 * match.timeout_cycles - 200;
+      late = host_timed_out(match, 200);
       item.host = match;
       item.has_host = 1;
       item.expected_hdr = set_cpl_tag(item.tlp.hdr, match.host_tag);
@@ -762,7 +786,10 @@ package dpc_model_pkg;
       item.host_last = cpl_is_last(item.tlp.hdr);
       if (late || match.ever_contained) begin
         if (item.fate == FATE_PASS) item.fate = FATE_EITHER;
-        if (late) report_unexpected(item.tlp.port, 1);
+        if (late) begin
+          report_unexpected(item.tlp.port, 1);
+          item.unexpected_open = 1;
+        end
       end
       if (item.host_last && item.fate == FATE_PASS) match.last_pending = 1;
     endfunction
@@ -879,6 +906,11 @@ package dpc_model_pkg;
 
     function void host_answered_by_completion(ereq_item item, dpc_tlp obs);
       host_rec rec = item.host;
+      // a completion looked up before the abort is still forwarded, unless it was the last
+      if (rec.answer == 2 && !item.host_last) begin
+        bench_note($sformatf("host %0d: completion forwarded after its abort", rec.id));
+        return;
+      end
       if (rec.answer != 0) begin
         bench_fail($sformatf("e_req: completion for host tag %03h, which was already answered", rec.host_tag));
         return;
@@ -1066,11 +1098,17 @@ package dpc_model_pkg;
       end
     endfunction
 
+    // an entry that its request had certainly left, and that no abort still held, by then
+    function bit host_free_before(host_rec rec, longint when);
+      return rec.answer != 0 && rec.t_end < when && !rec.held && rec.t_unheld < when;
+    endfunction
+
     // The host table hands out the first entry above the last one that is free when that one is
     // taken, wrapping at 63, and entry 0 first after a core reset. An entry counts as free here
-    // only when its request was ended on e_req or e_scpl before the previous request was accepted,
-    // so lookup and abort latency cannot fail the check. While a request that w_out never showed
-    // may still hold an entry, the check is left out.
+    // only when its request was ended on e_req or e_scpl, and any hold after an abort was over,
+    // before the previous request was accepted, so lookup and abort latency cannot fail the
+    // check. While a request that w_out never showed may still hold an entry, the check is left
+    // out.
     function void check_host_order(host_rec rec, int index);
       int last = 63;
       longint taken_after = 0;
@@ -1084,13 +1122,15 @@ package dpc_model_pkg;
       end
       foreach (hosts[id]) begin
         host_rec other = hosts[id];
-        if (other.order < rec.order && !other.dut_tag_valid && (other.answer == 0 || other.t_end >= taken_after))
+        if (other.order < rec.order && !other.dut_tag_valid && !host_free_before(other, taken_after))
           return;
       end
+      foreach (held_recs[i]) if (!held_recs[i].dut_tag_valid) return;
+      if (unseen_entry_free >= taken_after) return;
       for (int step = 1; step < 64 && first_free < 0; step++) begin
         int entry = (last + step) % 64;
         if (!host_index_taker.exists(entry)) first_free = step;
-        else if (host_index_taker[entry].answer != 0 && host_index_taker[entry].t_end < taken_after) first_free = step;
+        else if (host_free_before(host_index_taker[entry], taken_after)) first_free = step;
       end
       if (first_free < 0) return;
       check_count++;
@@ -1122,7 +1162,7 @@ package dpc_model_pkg;
             // freed at its lookup while its last completion still waits for e_req
             old.stale = 1;
             host_entry_freed(old);
-          end else if (old.ever_contained || now >= old.t_accept + 2 * old.timeout_cycles - 8) begin
+          end else if (old.ever_contained || host_timed_out(old, 8)) begin
             old.must_abort = 1;
             old.stale = 1;
             host_index_gen[index] = ~host_index_gen[index];
@@ -1137,8 +1177,11 @@ package dpc_model_pkg;
       rec.forwarded = 1;
       rec.dut_tag = tag;
       rec.dut_tag_valid = 1;
+      rec.t_sent = now;
+      rec.timeout_cycles = host_timeout_cycles();
       if (rec.answer == 2) begin
-        // aborted while it waited for w_out: its entry is free again with the other generation
+        bench_fail($sformatf("w_out: host request %0d (tag %03h) sent after its completer abort", rec.id,
+                             rec.host_tag));
         host_index_gen[index] = ~tag[6];
         return;
       end
@@ -1190,13 +1233,15 @@ package dpc_model_pkg;
       if (port != rec.port)
         bench_fail($sformatf("e_scpl: abort on port %0d, expected %0d", port, rec.port));
       if (!(rec.ever_contained || rec.dropped_at_wout || rec.must_abort || pstate[rec.port] != PORT_IDLE
-            || now >= rec.t_accept + 2 * rec.timeout_cycles - 8))
+            || host_timed_out(rec, 8)))
         bench_fail($sformatf("e_scpl: abort for host tag %03h on port %0d, which was neither contained nor timed out",
                              tag, rec.port));
       rec.answer = 2;
       rec.t_end = now;
       bench_note($sformatf("host %0d port %0d tag %03h aborted", rec.id, rec.port, rec.host_tag));
       count_host_answers++;
+      host_abort_buffered(rec);
+      host_abort_hold(rec);
       if (rec.dut_tag_valid) begin
         host_entry_freed(rec);
       end else begin
@@ -1209,6 +1254,60 @@ package dpc_model_pkg;
         end
         foreach (free_indices[i]) host_index_gen.delete(free_indices[i]);
       end
+    endfunction
+
+    // Completions of the request still buffered at its abort. The last one misses at its lookup,
+    // and an earlier one may have been looked up before the abort. Either sets error bit 3 when
+    // it misses.
+    function void host_abort_buffered(host_rec rec);
+      rec.last_pending = 0;
+      foreach (ereq_q[i]) begin
+        ereq_item item = ereq_q[i];
+        if (!item.has_host || item.host != rec || item.fate == FATE_DROP) continue;
+        if (item.fate == FATE_PASS) item.fate = item.host_last ? FATE_DROP : FATE_EITHER;
+        if (!item.unexpected_open) begin
+          report_unexpected(rec.port, 1);
+          item.unexpected_open = 1;
+        end
+      end
+    endfunction
+
+    // Every TLP of the port that may have been buffered at the abort holds the port's entries,
+    // including one still arriving on w_in. An entry whose request never reached w_out counts too.
+    function void host_abort_hold(host_rec rec);
+      rec.held = 1;
+      rec.t_unheld = -1;
+      held_recs.push_back(rec);
+      port_holding[rec.port] = 1;
+      port_hold_index[rec.port] = ereq_index + (win_partial ? 1 : 0);
+    endfunction
+
+    // one call per cycle: a port lets its held entries go once those TLPs have left e_req or
+    // were dropped, which the model learns late, so it never lets one go early
+    function void host_holds_update();
+      for (int p = 0; p < 4; p++) begin
+        bit open = 0;
+        if (!port_holding[p]) continue;
+        if (ereq_index < port_hold_index[p]) open = 1;
+        for (int i = 0; i < ereq_q.size() && !open; i++) begin
+          if (ereq_q[i].index > port_hold_index[p]) break;
+          if (ereq_q[i].tlp.port == p) open = 1;
+        end
+        if (open) continue;
+        port_holding[p] = 0;
+        for (int i = held_recs.size() - 1; i >= 0; i--) begin
+          if (held_recs[i].port == p) begin
+            held_recs[i].held = 0;
+            held_recs[i].t_unheld = now;
+            if (!held_recs[i].dut_tag_valid) unseen_entry_free = now;
+            held_recs.delete(i);
+          end
+        end
+      end
+    endfunction
+
+    function bit host_holding();
+      return held_recs.size() > 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1452,7 +1551,10 @@ package dpc_model_pkg;
           12'h204: value = {30'h0, global_status};
           12'h208: value = {16'h0, host_timeout};
           12'h20C: value = reads.num();
-          12'h210: value = host_in_use();
+          12'h210: begin
+            value = host_in_use();
+            if (host_holding()) mask = 0;
+          end
           default: value = 0;
         endcase
       end

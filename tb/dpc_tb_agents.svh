@@ -228,6 +228,7 @@
       if (!with_data) break;
       offset += chunk;
     end
+    track_made(rec, result);
     return result;
   endfunction
 
@@ -322,6 +323,7 @@
       end
     end
     if (w_in_np_credit) credit_pulse();
+    model.win_partial = (win_busy && win_beat > 0) || win_open_pending;
   endtask
 
   // completions pass requests, and a held port does not stop the others
@@ -703,6 +705,7 @@
       host_rec rec;
       if (core_reset_active) bench_fail("e_hreq accepted a request while the core was in reset");
       hreq_cur.t_sop = cycle;
+      track_accept(hreq_cur, host_request_id);
       rec = model.ehreq_accept(hreq_cur, host_request_id);
       host_request_id++;
       // a request taken while an e_cpl TLP is half accepted may leave before it
@@ -803,6 +806,7 @@
       if (e_req_eop) begin
         ereq_obs.t_eop = cycle;
         if (answer_watch && ereq_obs.hdr[28:24] == 5'b01010) answers_seen.push_back(ereq_obs);
+        if (ereq_obs.hdr[28:24] == 5'b01010) track_answer(ereq_obs);
         model.ereq_observe(ereq_obs);
         ereq_open = 1'b0;
         ereq_first_valid = 0;
@@ -821,6 +825,7 @@
         wout_obs.port = w_out_port;
         wout_obs.beats = 0;
         wout_obs.t_sop = cycle;
+        if (is_host_request(w_out_hdr)) track_sent(w_out_port, w_out_hdr, w_out_data[31:0]);
       end else if (w_out_sop) begin
         bench_fail("w_out: sop inside a TLP");
       end
@@ -888,6 +893,7 @@
   endfunction
 
   task automatic monitor_escpl();
+    monitor_track_scpl();
     if (e_scpl_valid && e_scpl_ready) begin
       if (answer_watch) aborts_seen.push_back(e_scpl_hdr);
       check_abort_fields(e_scpl_hdr);

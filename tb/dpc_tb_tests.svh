@@ -92,6 +92,7 @@
     flushed_since_reset = 1'b0;
     flush_agents();
     model.core_reset();
+    track_reset();
     credits = 0;
     credits_granted = 0;
     foreach (fabric_reads[i]) fabric_reads[i].old = 1'b1;
@@ -207,6 +208,7 @@
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    if (fail_count == 0) track_check_ended("at the end of the run");
     if (fail_count > 0) dump_state();
     $display("SUMMARY test %s cycles %0d: %0d TLPs in, %0d e_req TLPs, %0d w_out TLPs, %0d aborts, %0d host answers, %0d records, %0d pulses, %0d APB accesses, %0d checks",
              test_name, cycle, win_tlps, model.count_ereq, model.count_wout, model.count_scpl, model.count_host_answers,
@@ -1045,6 +1047,163 @@
       bench_fail($sformatf("%0d predicted completer aborts never left", abort_expect.size()));
     check_all_registers("after the byte-enable aborts");
     group_ok("abort fields");
+
+    // a request waiting for a stalled w_out, alone and behind a long host posted write, then a
+    // device answer buffered across its request's abort, each from a core reset
+    for (int variant = 0; variant < 3; variant++) begin
+      if (variant < 2) wout_ready_mode = READY_OFF;
+      else ereq_ready_mode = READY_OFF;
+      host_quick_reset();
+      if (variant < 2) begin
+        stalled_request(variant == 1);
+        if (variant == 1) group_ok("stalled w_out");
+      end else begin
+        buffered_answer();
+        group_ok("held entry");
+      end
+    end
+  endtask
+
+  // edges after rst_n rose, counted as check_host_hold counts them
+  function automatic longint edge_now();
+    return cycle - t_rst_rise - 2;
+  endfunction
+
+  // a core reset with HOST_TIMEOUT written 0 at once: e_hreq_ready rises at edge 770 and the
+  // timer ticks every 256 cycles
+  task automatic host_quick_reset();
+    core_reset(20, 1'b1, 1'b0);
+    reg_write(R_HOST_TIMEOUT, 32'h0000_0000);
+    raise_flushed_when_drained();
+  endtask
+
+  // A host request waits on w_out, stalled from the core reset on, past its third tick after it
+  // took its entry, where the table used to abort it (e_scpl at edge 1,540). With behind_write
+  // set it waits behind a host posted write of 63 beats. Its device holds it, so it must leave
+  // w_out first and time out two to three ticks later.
+  localparam longint OLD_ABORT_EDGE = 1540;
+
+  task automatic stalled_request(bit behind_write);
+    host_track track;
+    int id;
+    int waited = 0;
+    longint gap;
+    device_mode[2] = DEVICE_HOLD;
+    if (behind_write) send_hpw(make_hpw(1, 1000));
+    send_host_request(make_host_request(2, HOST_CFGWR));
+    id = host_request_id;
+    wait_host_ready();
+    while (!track_by_id.exists(id) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!track_by_id.exists(id)) begin
+      bench_fail("stalled w_out: the host request was not taken");
+      return;
+    end
+    track = track_by_id[id];
+
+    while (edge_now() < OLD_ABORT_EDGE && track.end_kind == END_NONE) @(posedge clk);
+    $display("NOTE stalled w_out%s: taken at edge %0d, %s at edge %0d", behind_write ? " behind a write" : "",
+             track.t_accept - t_rst_rise - 2, track.end_kind == END_NONE ? "still open" : "aborted", edge_now());
+    wait_cycles(20);
+    wout_ready_mode = READY_ON;
+
+    waited = 0;
+    while (track.end_kind == END_NONE && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check_count++;
+    if (track.end_kind != END_ABORT) begin
+      bench_fail($sformatf("stalled w_out: %s was not ended by a completer abort", track_name(track)));
+    end else if (track.t_sent >= 0 && track.t_end > track.t_sent) begin
+      gap = track.t_end - track.t_sent;
+      $display("NOTE stalled w_out: sent at edge %0d, aborted %0d cycles later", track.t_sent - t_rst_rise - 2, gap);
+      if (gap < 2 * 256 - 8 || gap > 3 * 256 + 16)
+        bench_fail($sformatf("stalled w_out: %s timed out %0d cycles after it was sent, expected 2 to 3 ticks of 256",
+                             track_name(track), gap));
+    end
+    device_held.delete();
+    device_mode[2] = DEVICE_ANSWER;
+    wait_credit_grant();
+    drain();
+    track_check_ended("stalled w_out");
+  endtask
+
+  // A device answer (for request A) is taken on w_in behind 24 posted writes while e_req is
+  // stalled, and A times out. Further requests to the port time out one after another, until
+  // one (B) gets A's host tag or the table runs out of entries, and B gets its own answer before
+  // e_req moves again. A's answer must miss at its lookup: the table holds A's entry, so no
+  // request can get that tag while the answer waits. Without the hold the tag came back after
+  // about 65 requests, since a full table hands out the first entry that an abort frees.
+  task automatic buffered_answer();
+    host_rec first;
+    host_rec last = null;
+    tlp_list cpls;
+    int sent = 0;
+    int stalled = 0;
+    int waited = 0;
+    bit found = 1'b0;
+    device_mode[0] = DEVICE_HOLD;
+    for (int i = 0; i < 24; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    take_held(0, first);
+    wait_cycles(5);
+    cpls = device_completions(first, DEVICE_ANSWER);
+    foreach (cpls[k]) win_cpl_q.push_back(cpls[k]);
+    wait_answer(first, 2000);
+
+    while (sent < 130 && !found && stalled < 1200) begin
+      if (!hreq_busy && hreq_q.size() == 0) begin
+        send_host_request(make_host_request(0, HOST_CFGRD));
+        sent++;
+      end
+      @(posedge clk);
+      stalled = hreq_busy ? stalled + 1 : 0;
+      foreach (device_held[i]) begin
+        if (device_held[i] != first && device_held[i].dut_tag == first.dut_tag) begin
+          last = device_held[i];
+          found = 1'b1;
+        end
+      end
+    end
+    check_count++;
+    if (found)
+      bench_fail($sformatf("held entry: request %0d took host tag %02h while the answer of its aborted request waited in the buffer",
+                           last.id, first.dut_tag));
+    else if (device_held.size() > 0)
+      last = device_held[device_held.size() - 1];
+    $display("NOTE held entry: %0d requests after A, %s", sent, found ? $sformatf("request %0d took A's host tag %02h",
+             last.id, first.dut_tag) : $sformatf("none took A's host tag %02h%s", first.dut_tag,
+             stalled >= 1200 ? ", e_hreq stalled" : ""));
+    if (last != null && last.answer == 0) begin
+      tlp_list own = device_completions(last, DEVICE_ANSWER);
+      foreach (own[k]) win_cpl_q.push_back(own[k]);
+      wait_sent();
+    end
+    wait_cycles(8);
+    ereq_ready_mode = READY_ON;
+    device_held.delete();
+
+    // every request ends, the rest by their timeouts
+    while ((hreq_busy || hreq_q.size() > 0 || model.hosts_open() > 0) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    check_count++;
+    if (first.answer == 2) begin
+      foreach (cpls[k]) begin
+        bit left = 1'b1;
+        foreach (track_cpls[i]) if (track_cpls[i] == cpls[k]) left = 1'b0;
+        if (left) bench_fail("held entry: A's answer left e_req after A's completer abort");
+      end
+      check_unexpected(0, "A's answer missed at its lookup");
+    end
+    track_check_ended("held entry");
+    device_mode[0] = DEVICE_ANSWER;
+    wait_credit_grant();
   endtask
 
   // a host read of Length dwords with the given byte enables. Odd variants use a 4-dword
@@ -1268,8 +1427,11 @@
     background_done = 1'b0;
     fork
       begin
+        // answered before the reset with the value, or cut by it with pslverr and 0
         apb_access(R_HOST_TIMEOUT, 1'b0, 32'h0, 4'h0, data, err);
-        if (!err && data != 32'h0000_003F) bench_fail($sformatf("apb: read cut by a core reset returned %08h", data));
+        if (err ? data != 0 : data != 32'h0000_003F)
+          bench_fail($sformatf("apb: read cut by a core reset returned %08h with pslverr %0d", data, err));
+        $display("NOTE read across a core reset: pslverr %0d, data %08h", err, data);
         background_done = 1'b1;
       end
     join_none
@@ -1517,6 +1679,7 @@
     flushed_since_reset = 1'b0;
     flush_agents();
     model.core_reset();
+    track_reset();
     credits = 0;
     credits_granted = 0;
     #30;

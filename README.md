@@ -12,10 +12,15 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of the closing run (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.0 signed off; release 1.1 (a functional ECO of the host table) in progress and
-not signed off** (see Release 1.1 below). The closing run `closing3` is one `make signoff` from an empty build in a
-fresh clone of commit 283c429, whose RTL and flow are those of 9dfbc34 (`runs/closing_run.rst`).
-Every target below is met, and its sign-off run (`signoff run --record`) gives SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels, faults and record had nothing to judge.
+**Status: release 1.0 signed off; release 1.1 (the host-table change and three mends) laid out
+from the RTL and not yet signed off** (see Release 1.1 below). Release 1.0's closing run `closing3`
+is one `make signoff` from an empty build in a fresh clone of commit 283c429, whose RTL and flow
+are those of 9dfbc34 (`runs/closing_run.rst`). Every target below is met by it, and its sign-off
+run (`signoff run --record`) gives SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels,
+faults and record had nothing to judge. The table gives release 1.0's figures. Release 1.1's run
+of 215f758 routed clean and met setup (+0.6 ps at SS) and hold (+0.8 ps at FF) in the flow's
+report, and the sign-off checks that had reported on it passed; the full sign-off, coverage,
+mutants and the release run are still to come (`runs/release_1_1.rst`).
 
 ## Targets and results
 
@@ -66,61 +71,27 @@ compared them, 5 of 5), and `doc/integration.rst` gives the integrator what they
 
 ## Release 1.1
 
-Release 1.1 fixes the host table's answer to a surplus completion. In release 1.0 a completion
-beyond its request's Byte Count could match the next host request of the same port on the freed
-entry, leave on `e_req` as that request's answer, and make the request's own completion miss.
-From release 1.1 the entry generation toggles at every free and the free list searches upward
-from the entry it handed out last, so such a completion misses, is dropped and sets error bit 3
-of its port, and a host tag comes back only after 128 requests while entries are free
-(`doc/interface.rst`, review rows E1 to E4).
+Release 1.1 changes the host table in four ways, each with a bench case that fails on release
+1.0's RTL (`runs/release_1_1.rst`):
 
-The change is an ECO on release 1.0's routed database before fill. Release 1.0's `rtl/`, `tb/`,
-`flow/`, `constraints/` and `make signoff` are unchanged. `eco/eco1/` holds the RTL, model and
-bench changes as patches, which make applies to a copy in `build/eco1/src`, and the ECO stage:
-the change written as RTL of the changed logic, cut at nets of the 1.0 database and mapped by
-Yosys; a site search for the new cells; the netlist edit, with the old cone removed; and the
-route of the changed nets. Release 1.0's threshold-voltage repair, fill and view stages follow.
-`signoff/waterbuck_dpc_eco1.toml` includes the locked `waterbuck_dpc_eco1.limits.toml` and adds
-the `[frozen]` table and goals on the change's size.
+- the entry generation toggles at every free and the free list searches upward from the entry it
+  handed out last, so a completion beyond its request's Byte Count misses, is dropped and sets
+  error bit 3, and a host tag comes back only after 128 requests while entries are free;
+- an entry ages from its request's transfer on `w_out`, and is aborted only once its request has
+  left the block, so no host request is sent after its completer abort;
+- an entry freed by an abort is held until the TLPs of its port that were buffered at the abort
+  have passed the gate, so a device answer held in the buffer by `e_req_ready` misses instead of
+  answering a later request;
+- the APB answer register has no core reset, so it never changes while the APB side may take it.
 
-State of this commit (`runs/eco1.rst`):
-
-- closed: the patches; the bench run `surplus`, which fails on release 1.0's RTL and passes on
-  release 1.1's; the model's check of the order in which the host table hands out entries, in
-  every run; sign-off's function checks on the patched copy (`make eco1_function`: bench 16 of
-  16, coverage 99.26% and 98.96%, mutants 96.7% and 100% in control, the one survivor shown
-  equivalent at the pins), and the same bench on 1.0's RTL failing 5 of its 12 runs; the
-  gate-level change (1,045 cells added, 343 removed, no flop) and its equivalence with release
-  1.0's synthesized netlist patched the same way (6 of 6);
-- closed: a clean route of the change on release 1.0's database with every other wire held,
-  in passes that each start from the previous pass's DEF (the third form took three: 4,301
-  nets, 0 markers, no antenna, no open net), with the new cells placed around those already placed and the detoured
-  global-route guides of critical nets replaced by their pins' box;
-- closed: setup and hold on that database. With the start technology's resistances set (a
-  database read from DEF has none, and its first extraction had every via at 0 ohm), release
-  1.0's threshold-voltage repair left +0.4 ps at SS (release 1.0: +0.3) and +4.8 ps of hold at FF
-  (flow report), and sign-off's `slack` met every setup and hold item in both modes;
-- closed on the seventh route (the sixth route's passes, then passes that released the three held
-  nets lying over M2 pins of new XNOR2x1 cells, which `eco/eco1/shorts.py` now finds, and routed
-  slow nets on M4 to M7; 4,306 nets): `signoff run signoff/waterbuck_dpc_eco1.toml --record`
-  (`build/signoff/eco1_full`, scripts and views of 6af837f) passes 28 checks, among them equiv,
-  frozen (no start cell moved), electrical (no pin over the slew limit), slack (setup +0.244 ps
-  at SS, hold +4.723 ps at FF), lvs (no short, no open), bench, coverage (99.26%, 98.96%),
-  mutants, gatesim, power (172.12 mW), ir (1.334%) and goals; `make eco1_scan_test` 32 of 32 and
-  `make eco1_measure` (clk insertion 307.2 ps, skew 72.4 ps, hold buffers 5.25%, SLVT 12.0%) pass;
-- open (`signoff/pending`): that run is SIGNOFF FAIL, since `routing` (811 router markers, corner
-  and end-of-line spacing on M2 to M5, each between a rerouted and a held net) and `drc` (223
-  errors on the same wires) fail. The route sessions hold the other nets as special wires and
-  their router did not judge these rules against them. The spacing repair stage
-  (`eco/eco1/repair.sh`, run by `make eco1_eco` after the merge) checks the merged database,
-  where every net is regular, on two gcell grids, and routes the rerouted nets that the markers
-  name again along their own wiring: in its run on the seventh route its check went from 811
-  markers to 12, 4, 3 and 3 in four rounds, all left in one crowded spot beside the host table's
-  SRAM; the fifth round's first router iteration did not end in 80 minutes there and was
-  stopped (runs/eco1.rst, Spacing repair). Sign-off
-  has not run on a repaired database. `make eco1_signoff` from a clean checkout and the release
-  run are still to come, so release 1.1 is not signed off and the targets table has no 1.1 column
-  yet.
+Release 1.1 is laid out as a new run from the RTL with release 1.0's flow, not as an ECO. The
+first change alone was tried as an ECO on release 1.0's routed database, but its route left
+spacing faults between rerouted and held wires that its repair did not clear, and the mends
+touch the tracker's `w_out` path, the host table, the gate and the register core as well. A new
+run places and routes the whole block and signs it off once. `rtl/`, `model/` and `tb/` now hold
+release 1.1, and `signoff/waterbuck_dpc_eco1.toml` (the locked limits of release 1.1) signs it
+off. The ECO's scripts and patches stay in `eco/eco1/`, outside the build and CI. They run at
+commit a4728fc, whose `rtl/` is release 1.0's and whose Makefile includes `eco/eco1/eco1.mk`.
 
 ## RTL freeze
 
