@@ -140,26 +140,25 @@ Closed:
 
 Open:
 
-- setup at SS holds by 0.3 ps in `func` (`u_log.read_word[1]` to `log_rd_data[8]`), the margin
-  that the ECO left: any change to the RTL or the flow needs a new closing run and may need
-  another ECO round;
+- release 1.1: the full sign-off (`make signoff`, with `--record`), coverage and mutants on its
+  RTL and bench, and the release run (`make release`); its layout holds setup at SS by +0.6 ps
+  and hold at FF by +0.8 ps in the flow's report, so any change to the RTL or the flow needs a
+  new run and may need another ECO round (`runs/release_1_1.rst`);
 - weaknesses that the interface specification states as the block's behaviour, found by
-  simulation and reading: an extra completion after the last one of a host entry can answer the
-  next request on that entry for the same port (fixed by release 1.1, which is not signed off yet;
-  there the one-bit generation still lets such a completion match once the entry has been freed
-  twice more, after 128 requests with every other entry free and after as few as two with 63
-  entries held); a duplicate of a completion that is not its request's last is forwarded, since
-  the block does not count bytes; a software trigger of a contained port while its
-  release waits is ignored; adjacent RAS pulses merge, so the RAS controller must count cycles;
+  simulation and reading: a completion for an earlier use of a host entry (beyond its Byte Count,
+  or sent after its request's abort) can match once the entry has been freed twice more, after
+  128 requests with every other entry free and after as few as two with 63 entries held; a
+  request waiting for a stalled `w_out` does not time out, so the host's own timeout must cover
+  the stall; while `e_req_ready` is low every abort can hold its entry, so `e_hreq_ready` can
+  stay low for every port until `e_req` moves; a duplicate of a completion that is not its
+  request's last is forwarded, since the block does not count bytes; a software trigger of a
+  contained port while its release waits is ignored; adjacent RAS pulses merge, so the RAS
+  controller must count cycles;
+- the bench does not reach an APB read that the core answered just before a core reset (the
+  bench cannot place the reset that finely); `make apb_answer` covers that window;
 - `TRACKER_ENTRIES` stays at 512, 14% over the cell estimate (`runs/synthesis_size.rst`);
-- release 1.1's ECO tools: `eco/eco1/place.py` takes every cell pin to be on M1 and lets held M2
-  wires pass over a new cell whose M1 and V1 are clear, though XNOR2x1 and XOR2x1 have M2 pins
-  (the route stage's shorts check finds the result, and the route moves the held net); the route
-  sessions' router does not judge corner and end-of-line spacing against held wires, which the
-  repair stage must then mend on the merged database (open above); the router's check of the
-  whole die in one piece needs more than the machine's 47 GB, so the stage checks in strips on
-  two coarse grids and keeps the markers that both report, which may miss a marker that a strip
-  edge hides on both grids.
+- the ECO tools in `eco/eco1/` (run at a4728fc, no longer used): `place.py` takes every cell pin
+  to be on M1, and the route's spacing repair did not clear its last markers (`runs/eco1.rst`).
 
 ## Building and checking
 
@@ -175,24 +174,18 @@ Tools the project needs, all used where they are installed:
 | rumur (Debian package) | the Murphi models, `make model` only |
 
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs
-`signoff run signoff/waterbuck_dpc.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the same sign-off checks and four-state run on release 1.1's
-patched copy (`make eco1_function`, `make eco1_four_state`) and the flow through placement
-(`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`) and
-`signoff run --early` on the placed database. A clean clone of commit 4f26be2 with an empty
-environment passed it in 40 minutes (2,385 s) while two other sign-off runs shared the machine
-(`runs/eco1.rst`). On an idle machine, in the CI run of commit a1464b9 after every other run had
-ended, it passed in 37 minutes (2,209 s), against an aim of 20; most of that is the two
-configurations' bench, coverage and mutant runs side by side.
-A clean clone of commit 283c429 with an empty environment passed it in 56 minutes, on a machine
-that was running the closing run's placement and tree stages at the same time; most of it is
-sign-off's bench, coverage and mutant runs (about 52 minutes together, 36 minutes for commit
-5d79f77 on an otherwise idle machine).
+`signoff run signoff/waterbuck_dpc_eco1.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset simulation, the APB answer check (`make apb_answer`) and the flow through
+placement (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`)
+and `signoff run --early` on the placed database. The last CI run on record (of a4728fc, which
+also ran release 1.1's patched copy) passed in 2,363 s; `make ci` of the present tree has not
+been timed, and building the bench alone took about an hour in this session's runs.
 
 | target | what it does |
 |---|---|
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks on the RTL |
 | `make four_state` | Icarus run: no control output unknown after reset |
+| `make apb_answer` | Icarus run: the APB answer never changes while the APB side may take it, across core resets |
 | `make model` | both Murphi models and their fault runs (about 8 minutes) |
 | `make flow-place` | ORFS synthesis, then floorplan, grid, taps, scan flops and placement |
 | `make flow-check` | the placed database against the floorplan and scan plan |
@@ -202,11 +195,6 @@ sign-off's bench, coverage and mutant runs (about 52 minutes together, 36 minute
 | `make release` | `make views`, the bump check and sign-off's release bars (`signoff run --release`) |
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
-| `make eco1_function`, `make eco1_four_state` | release 1.1: sign-off's function checks and the four-state run on the patched copy |
-| `make eco1_old_rtl` | release 1.1's bench on release 1.0's RTL, whose new run must fail |
-| `make eco1_eco` | release 1.1: release 1.0's database to `10_eco.odb`, then the change, its route, the spacing repair of the merged route, extraction, threshold-voltage repair and a timing report of the changed paths |
-| `make eco1_signoff` | release 1.1: the ECO, fill and views, the sign-off of `waterbuck_dpc_eco1` with `--record`, scan shift and measurements on the ECO database |
-| `make eco1_release` | release 1.1: sign-off's release bars for `waterbuck_dpc_eco1` |
 
 A full `make signoff` took 5 hours 20 minutes in the closing run `closing3` (22:48 to 04:08 on
 8 flow threads): the flow to the views 3 hours 12 minutes, of which detailed routing 7,344 s at
@@ -230,6 +218,6 @@ placement reruns when the content of its inputs changes, not their dates.
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | floorplan check, clock and cell-share measurements, bump feed points, layout picture |
 | `signoff/` | the locked limits, the sign-off configurations of releases 1.0 and 1.1, the bump feed points and the pending list |
-| `eco/eco1/` | release 1.1: RTL, model and bench patches, and the scripts of the host-table ECO |
+| `eco/eco1/` | the host-table ECO on release 1.0's database (patches and scripts, run at a4728fc, outside the build and CI) |
 | `views/` | the hand-off views of the routed block |
 | `runs/` | the run table, sign-off figures and a record of each run that decided something |
