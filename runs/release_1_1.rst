@@ -140,8 +140,8 @@ Sign-off and own checks
 ``signoff run signoff/waterbuck_dpc_eco1.toml --only`` the layout checks, on the build of this
 run with the views of cec0e63 (``build/signoff/layout1``), had passed lock, rebuilt (5 of 5),
 size, structure, crossings (6 of 6), design, equiv (6 of 6), placement, grid, parasitics,
-electrical (13 of 13), slack (36 of 36) and corners (11 of 11) when this record was written;
-routing, drc, lvs, power, ir, clocks, sdc, constrained, exceptions, macros, levels, goals and
+electrical (13 of 13), slack (36 of 36), corners (11 of 11) and lvs (7 of 7) when this record was
+written; routing, drc, power, ir, clocks, sdc, constrained, exceptions, macros, levels, goals and
 faults had not yet reported, and bench, coverage, mutants and gatesim were left out. No full
 sign-off (``--record``) and no release run have been made, so release 1.1 is not signed off.
 
