@@ -438,7 +438,8 @@ drop is the pessimistic one.
 IR drop budget
 ~~~~~~~~~~~~~~
 
-The limit is a static drop of 2% on each rail, 14 mV at 0.7 V, measured from the bump points.
+The limit is a static drop of 2% on each rail at the SS supply of 0.63 V, 12.6 mV, measured from
+the bump points.
 We share it between the metal levels, since their drops add:
 
 .. list-table::
@@ -449,16 +450,16 @@ We share it between the metal levels, since their drops add:
      - Drop (mV)
    * - M8 and M9 mesh, from the bump points to the M7 vias
      - 1.2%
-     - 8.4
+     - 7.6
    * - M5, M6 and short M7 straps
      - 0.5%
-     - 3.5
+     - 3.1
    * - M1 and M2 rails, macro M4 supply pins
      - 0.3%
-     - 2.1
+     - 1.9
    * - total
      - 2.0%
-     - 14.0
+     - 12.6
 
 About 100 mA flows in each rail (estimate). Bumps sit on a 50 um grid for each rail, about 16 per
 rail over the block, so an average bump feeds about 6 mA. Over the buffer field the load is about

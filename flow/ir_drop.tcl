@@ -41,7 +41,13 @@ suppress_message PSM 71
 set die [$block getDieArea]
 set die_x [expr {double([$die xMax]) / $dbu}]
 set die_y [expr {double([$die yMax]) / $dbu}]
+# The grid is fed at the 0.70 V that sign-off's ir check also takes; the drop
+# is judged against the specification's 2% of the SS supply, 0.63 V, which is
+# 12.6 mV on each rail. Sign-off's ir check gives the verdict; this script
+# reports the drop of the grid with the SRAM loads alone.
 set voltage 0.70
+set ss_supply 0.63
+set drop_budget_mv [expr {1e3 * 0.02 * $ss_supply}]
 foreach net_name {VDD VSS} {
     set straps($net_name) {}
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -80,4 +86,33 @@ foreach net_name {VDD VSS} x_phase [list $bump_x0 [expr {$bump_x0 + $bump_pitch 
     analyze_power_grid -net $net_name -vsrc $source_file \
         -voltage_file $flow_build/reports/ir_$net_name.csv \
         -error_file $flow_build/reports/ir_$net_name.err
+    # Worst drop of the rail from its voltage file: a header line, then one
+    # line per instance terminal with the voltage last. A missing header, an
+    # unparsed line or an empty file stops the run.
+    set in [open $flow_build/reports/ir_$net_name.csv r]
+    set lines [split [string trim [read $in]] "\n"]
+    close $in
+    if {![string match "Instance,*,Voltage" [string trim [lindex $lines 0]]]} {
+        error "ir: ir_$net_name.csv has no header line"
+    }
+    set worst ""
+    set terminals 0
+    foreach line [lrange $lines 1 end] {
+        set node_voltage [string trim [lindex [split $line ","] end]]
+        if {![string is double -strict $node_voltage]} {
+            error "ir: unparsed line in ir_$net_name.csv: $line"
+        }
+        set drop [expr {$net_name eq "VDD" ? $voltage - $node_voltage : $node_voltage}]
+        if {$worst eq "" || $drop > $worst} {
+            set worst $drop
+        }
+        incr terminals
+    }
+    if {$terminals == 0} {
+        error "ir: no terminal voltage in ir_$net_name.csv"
+    }
+    set worst_mv [expr {1e3 * $worst}]
+    puts [format "ir: %s worst drop %.2f mV, %.2f%% of %.2f V, %.0f%% of the %.1f mV budget (%d terminals)" \
+        $net_name $worst_mv [expr {100.0 * $worst / $ss_supply}] $ss_supply \
+        [expr {100.0 * $worst_mv / $drop_budget_mv}] $drop_budget_mv $terminals]
 }
