@@ -577,10 +577,11 @@ every instance, or the drop figures below do not apply.
 Drop and its share of the limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification allows a static drop of 2% on each rail, 14 mV at 0.7 V, and since the drops of
-the levels add, the limit has to be shared between the block and the chip above its bump points.
-The ``closing3`` sign-off drop analysis, with ideal supplies at the feed points and the block's
-power at TT with the workload's activity (172.1 mW), gave:
+The specification allows a static drop of 2% of the SS supply on each rail, 12.6 mV at 0.63 V,
+and since the drops of the levels add, the limit has to be shared between the block and the chip
+above its bump points. Release 1.1's sign-off drop analysis (run ``release_1_1``), with ideal
+supplies at the feed points and the block's power at TT with the workload's activity (172.3 mW),
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -588,18 +589,18 @@ power at TT with the workload's activity (172.1 mW), gave:
    * - Rail
      - Worst drop
      - Where
-     - Share of the 2% limit used by the block
+     - Share of the 12.6 mV limit used by the block
      - Left for the levels above the bump points
    * - ``VDD``
-     - 8.2 mV, 1.17%
+     - 8.16 mV, 1.30% of 0.63 V
      - buffer data SRAM 5, at (82.2, 123.3) um
-     - 59%
-     - 0.83%, 5.8 mV
+     - 65%
+     - 4.4 mV, 0.70%
    * - ``VSS``
-     - 9.34 mV, 1.33%
+     - 9.28 mV, 1.47% of 0.63 V
      - buffer data SRAM 1, at (53.4, 122.9) um
-     - 67%
-     - 0.67%, 4.7 mV
+     - 74%
+     - 3.3 mV, 0.53%
 
 The power figure rests on the kit's typical-only SRAM Liberty, which gives most of it, so it and
 the drop are estimates. It is well above the plan's 65 to 75 mW, and eight instances draw about

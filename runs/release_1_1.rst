@@ -89,7 +89,8 @@ bench copy that counted each abort twice, and on one that ignored aborts. The AP
 core reset in ``core_reset`` got ``apb_pslverr`` on both RTLs, so the bench does not reach the
 window in which the core answered just before the reset; ``tests/apb_answer`` covers it.
 
-Coverage and mutants have not been run on this RTL and bench.
+Coverage and mutants were run in the full sign-off below: 99.28% of lines and 98.98% of branches,
+and 27 of 30 mutants caught with 3 survivors.
 
 Layout run
 ----------
@@ -137,16 +138,54 @@ The flop clock arrivals of the final views are 247.4 to 304.8 ps at SS (mean 268
 Sign-off and own checks
 -----------------------
 
-``signoff run signoff/waterbuck_dpc_eco1.toml --only`` the layout checks, on the build of this
-run with the views of cec0e63 (``build/signoff/layout1``), had passed lock, rebuilt (5 of 5),
-size, structure, crossings (6 of 6), design, equiv (6 of 6), placement, grid, parasitics,
-electrical (13 of 13), slack (36 of 36), corners (11 of 11) and lvs (7 of 7) when this record was
-written; routing, drc, power, ir, clocks, sdc, constrained, exceptions, macros, levels, goals and
-faults had not yet reported, and bench, coverage, mutants and gatesim were left out. No full
-sign-off (``--record``) and no release run have been made, so release 1.1 is not signed off.
+The full sign-off, ``signoff run signoff/waterbuck_dpc_eco1.toml --record --out
+build/signoff/full``, ran at commit a175e47 on the build of this run (its flow inputs are those of
+215f758, and ``rebuilt`` compared the views, 5 of 5) from 16:18 to 18:30 (8,861 s). Commit bb6b1bb
+records its figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 3838 s
+   PASS  lvs          7 of 7 items passed, 3956 s
+   PASS  bench        16 of 16 items passed, 4294 s
+   PASS  coverage     3 of 3 items passed, 4473 s
+   PASS  slack        36 of 36 items passed, 4693 s
+   PASS  drc          3 of 3 items passed, 5740 s
+   PASS  routing      6 of 6 items passed, 6368 s
+   PASS  clocks       16 of 16 items passed, 6545 s
+   PASS  mutants      2 of 2 items passed, 6560 s
+   PASS  gatesim      24 of 24 items passed, 7654 s
+   PASS  ir           2 of 2 items passed, 8861 s
+   SIGNOFF PASS waterbuck_dpc_eco1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   setup/func/SS  0.000831 ns, u_pwb.u_desc.head[14]$_DFF_P_/QN to u_tracker.u_host.u_gen.q[50]$_SDFF_PN0_/D
+   hold/func/FF   0.000948 ns, e_req_ready to u_pwb.g_data_sram[7].u_sram.u_macro/ren_in
+   drop/VDD       1.166 % (at most 1.8), 8.16 mV at u_pwb.g_data_sram[5].u_sram.u_macro
+   drop/VSS       1.3259 % (at most 1.8), 9.28 mV at u_pwb.g_data_sram[1].u_sram.u_macro
+   lines          99.276 % (at least 90), 960 of 967 covered
+   branches       98.98 % (at least 90), 485 of 490 covered
+   all            90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+   control        100 % (at least 70), 20 of 20 caught
+
+The other checks passed too: lock, rebuilt, size, structure, design, crossings, equiv, grid,
+rtl, parasitics, electrical, corners, macros, exceptions, constrained, sdc, power and goals. The
+drop limit of 1.8% of the 0.70 V that the check takes is 12.6 mV, 2% of the SS supply, so VDD's
+8.16 mV is 1.30% and VSS's 9.28 mV is 1.47% of 0.63 V. Three mutants survived:
+
+.. code-block:: text
+
+   survivor 12 (all): rtl/dpc_pwb_gate.v:184: 'unblocked == 8'd0' stuck at 1, in the logic of u_pwb.u_gate.pwb_hwalk_ok
+   survivor 18 (all): rtl/dpc_trk_free_list.v:57: u_tracker.u_host.u_free.cand_index[1] stuck at 1 in 'ENTRY_INDEX > cand_index'
+   survivor 31 (all): rtl/dpc_trk_host_table.v:92: u_tracker.u_host.entry_port[100] stuck at 0 as the condition of 'unhold[entry_port[2*entry +: 2]]'
+
+``flow/ir_drop.tcl`` on this run's routed database (``IR_DB``, the SRAM loads and OpenROAD's
+default activity for the cells, the same feed points) reported VDD 10.56 mV (1.68% of 0.63 V) and
+VSS 10.49 mV (1.67%). Its activity is not the workload's, so sign-off's figures are the ones the
+targets table gives.
 
 The bump check (``make bumps``: the feed points equal ``signoff/waterbuck_dpc.bumps.toml``),
-``make scan_test`` (exit 0) and ``make measure`` passed on this build:
+``make scan_test`` (32 of 32: flush and load of every chain) and ``make measure`` passed on this
+build, before the full sign-off:
 
 .. code-block:: text
 
@@ -158,5 +197,7 @@ The bump check (``make bumps``: the feed points equal ``signoff/waterbuck_dpc.bu
    PASS hold buffers under 10% of cell area: 4.45%
    PASS SLVT at most 35% of cells: 11.6%
 
-Hold at FF is +0.8 ps in the flow's report, against +5.4 ps in release 1.0's closing run, which
-leaves little for sign-off's own extraction; sign-off's slack check passed all 36 items.
+Setup and hold are met by under 1 ps: +0.6 ps and +0.8 ps in the flow's report, +0.83 ps and
++0.95 ps in sign-off's, against +0.3 ps and +5.4 ps in release 1.0's closing run. The worst hold
+path runs from the ``e_req_ready`` port into an SRAM's read enable, so it depends on the input
+budget of that port as well as on the layout.

@@ -83,3 +83,6 @@ ci_4f26be2,"4f26be2, .ci/run in a clean clone, empty environment",CI,,,,,,,"pass
 eco1_route7,"6af837f, passes 6-8 by hand from the sixth route",ECO route (held nets) and Vt repair,0.2,0.0,4.7,,0 (router in session),,"three held nets over new XNOR2x1 M2 pins released, slow nets lifted to M4-M7; no short; worst slew 317.5 ps SS (flow)"
 eco1_full7,"6af837f, signoff --record on the seventh route",sign-off waterbuck_dpc_eco1,0.244,,4.723,,811 router markers; 223 DRC,10382,"SIGNOFF FAIL: 28 passed, routing and drc fail (corner and end-of-line spacing in the ECO window); scan 32/32, measure passes"
 eco1_repair8,"9bdb9bf, eco/eco1/repair.sh on the seventh route (rounds 2-5 with ECO_REPAIR_FROM=2)",ECO spacing repair (merged database),,,,,"stage check 811, 12, 4, 3, 3 markers after rounds 0-4",,"512, 9, 3, 4 nets routed again; the last markers in one spot beside the host SRAM; round 5 stopped after 80 min in its first iteration; no sign-off on a repaired database"
+release_1_1,"215f758, make views in a clean clone, 8 threads",flow to views (threshold-voltage ECO last),0.6,0.0,0.8,0,0 markers,10499,"new run from the RTL; detailed route 7681 s at 34.4 GB; flow report at SS and FF"
+release_1_1_full,"a175e47 on the build of release_1_1, signoff run --record",sign-off waterbuck_dpc_eco1,0.831,,0.948,,0 (routing); drc pass,10499,"SIGNOFF PASS: 29 passed; 8861 s; mutants 27 of 30 (3 survivors), control 20 of 20; scan 32/32, measure passes"
+ci_a175e47,"a175e47, .ci/run in a clean clone, empty environment",CI,,,,,,,"passed in 4106 s"

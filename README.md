@@ -9,50 +9,50 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 
 <img src="doc/layout.png" width="260" alt="routed block: macros grey, flops blue, logic green, buffers orange, clock gates red">
 
-The picture is the routed database of the closing run (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
+The picture is the routed database of release 1.1's run `release_1_1` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.0 signed off; release 1.1 (the host-table change and three mends) laid out
-from the RTL and not yet signed off** (see Release 1.1 below). Release 1.0's closing run `closing3`
-is one `make signoff` from an empty build in a fresh clone of commit 283c429, whose RTL and flow
-are those of 9dfbc34 (`runs/closing_run.rst`). Every target below is met by it, and its sign-off
-run (`signoff run --record`) gives SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels,
-faults and record had nothing to judge. The table gives release 1.0's figures. Release 1.1's run
-of 215f758 routed clean and met setup (+0.6 ps at SS) and hold (+0.8 ps at FF) in the flow's
-report, and the sign-off checks that had reported on it passed; the full sign-off, coverage,
-mutants and the release run are still to come (`runs/release_1_1.rst`).
+**Status: release 1.1 signed off.** Release 1.1 (the host-table change and three mends) was laid
+out as a new run from the RTL, `release_1_1`: `make views` of commit 215f758 from an empty build
+in a clean clone. Its full sign-off, `signoff run signoff/waterbuck_dpc_eco1.toml --record` at
+commit a175e47 on that build (whose flow inputs are those of 215f758), gives SIGNOFF PASS: 29
+checks passed, and frozen, antenna, levels, faults and record had nothing to judge
+(`runs/release_1_1.rst`). `make scan_test` and `make measure` pass on the same build. The
+release run is recorded in Release 1.1 below. Three mutants survive the bench (listed under
+open), and setup and hold are met by under 1 ps. Release 1.0 stays signed off at 0060488.
 
 ## Targets and results
 
-Figures come from the closing run `closing3` (sign-off, `make measure`, `make scan_test`) of
-commit 283c429 unless a row names another run. Times are at SS or FF with extracted parasitics and
-5% OCV.
+Release 1.1's figures come from run `release_1_1` (`make views` of 215f758 in a clean clone) and
+its full sign-off (`signoff run --record` at a175e47 on that build, with `make measure` and
+`make scan_test`); release 1.0's come from the closing run `closing3` of commit 283c429. Times are
+at SS or FF with extracted parasitics and 5% OCV.
 
-| target | limit | measured | run |
+| target | limit | release 1.1 (`release_1_1`) | release 1.0 (`closing3`) |
 |---|---|---|---|
-| setup, `func` and `shift`, SS | 0 | +0.3 ps (`u_log.read_word[1]` to `log_rd_data[8]`) and +146.8 ps | closing3 |
-| hold, `func` and `shift`, FF | 0 | +5.4 ps in both | closing3 |
-| setup and hold, `func`, TT | 0 | +125.5 ps and +11.9 ps | closing3 |
-| insertion delay at every flop, SS | 350 ps | 308.4 ps (`u_tracker.g_cpl_result[0]`), mean 269.5 ps | closing3 |
-| insertion delay at every SRAM clock pin, SS | 350 ps | 302.9 ps (224.2 ps at the earliest) | closing3 |
-| flop skew, SS | 80 ps | 74.1 ps (sign-off `clocks`: 65.4 ps) | closing3 |
-| port registers about the mean (sign-off `clocks`) | 45.45 ps | 35.4 ps at SS, 33.8 ps at TT, 33.7 ps at FF (5,259 registers, none over) | closing3 |
-| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 46.9 ps | closing3 |
-| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 45.3 ps ahead (`u_tracker.u_host`) to 33.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets (worst +7.6 ps setup out of a macro and +31.2 ps into one at SS, +9.4 ps hold into one at FF) | closing3 |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13) | closing3 |
-| hold buffers | under 10% of cell area | 5.28% (7,475 buffers) | closing3 |
-| SLVT | at most 35% of cells | 11.6% (8,237 of 70,978 cells) | closing3 |
-| static IR drop, bump feed points | 2% per rail | VDD 1.171% (8.2 mV), VSS 1.335% (9.34 mV) | closing3 |
-| power at TT, workload run | plan estimate 65 to 75 mW | 172.1 mW by Liberty, 142.6 mW of it in the macros' own single-corner Liberty (an estimate); the cells take 29.5 mW | closing3 |
-| inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | closing3 |
-| 256-byte writes per 1000 cycles | at least 250 | 250 | closing3 |
-| clean posted-write latency | at most 10 cycles | 8 | closing3 |
-| synthesized cells | planned 50,000 (estimate) | 55,382 with 19 macros, 11,921 registers | closing3 |
-| outline | 3:2, taller than wide, fixed at RTL freeze | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 53.9% of the core routed | closing3 |
-| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | closing3 |
-| coverage of the RTL | 90% of lines and branches | 99.25% of lines, 98.95% of branches | closing3 |
-| mutants | 26 of 30, 14 of 20 in control | all caught, all in control | closing3 |
-| DRC, LVS | no class beyond a stock block's | passed | closing3 |
+| setup, `func` and `shift`, SS | 0 | +0.8 ps (`u_pwb.u_desc.head[14]` to `u_tracker.u_host.u_gen.q[50]`) and +151.4 ps | +0.3 ps (`u_log.read_word[1]` to `log_rd_data[8]`) and +146.8 ps |
+| hold, `func` and `shift`, FF | 0 | +0.9 ps in both (`e_req_ready` to the read enable of `u_pwb.g_data_sram[7]`) | +5.4 ps in both |
+| setup and hold, `func`, TT | 0 | +104.4 ps and +10.9 ps | +125.5 ps and +11.9 ps |
+| insertion delay at every flop, SS | 350 ps | 329.7 ps (`u_tracker.u_host.u_age.q[51]`), mean 289.8 ps | 308.4 ps (`u_tracker.g_cpl_result[0]`), mean 269.5 ps |
+| insertion delay at every SRAM clock pin, SS | 350 ps | 324.1 ps (265.8 ps at the earliest) | 302.9 ps (224.2 ps at the earliest) |
+| flop skew, SS | 80 ps | 63.1 ps | 74.1 ps (sign-off `clocks`: 65.4 ps) |
+| port registers about the mean (sign-off `clocks`) | 45.45 ps | 32.2 ps at SS, 30.1 ps at TT, 29.2 ps at FF (5,262 registers, none over) | 35.4 ps at SS, 33.8 ps at TT, 33.7 ps at FF (5,259 registers, none over) |
+| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 47.5 ps | 46.9 ps |
+| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 24.0 ps ahead (`u_log.g_port[3]`) to 34.3 ps behind (`u_pwb.g_data_sram[2]` read clock); every SRAM path meets in sign-off's `slack` | 45.3 ps ahead (`u_tracker.u_host`) to 33.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets (worst +7.6 ps setup out of a macro and +31.2 ps into one at SS, +9.4 ps hold into one at FF) |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13) | met (13 of 13) |
+| hold buffers | under 10% of cell area | 4.45% (6,412 buffers) | 5.28% (7,475 buffers) |
+| SLVT | at most 35% of cells | 11.6% (8,320 of 71,923 cells) | 11.6% (8,237 of 70,978 cells) |
+| static IR drop, bump feed points, share of the SS supply (0.63 V) | 2% per rail (12.6 mV) | VDD 8.16 mV (1.30%), VSS 9.28 mV (1.47%) | VDD 8.2 mV (1.30%), VSS 9.34 mV (1.48%) |
+| power at TT, workload run | plan estimate 65 to 75 mW | 172.3 mW by Liberty, 143.2 mW of it in the macros (their single-corner Liberty and the stated SRAM loads, an estimate); the cells take 29.2 mW | 172.1 mW, 142.6 mW of it in the macros; the cells take 29.5 mW |
+| inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | 1000 and 1000 |
+| 256-byte writes per 1000 cycles | at least 250 | 250 | 250 |
+| clean posted-write latency | at most 10 cycles | 8 | 8 |
+| synthesized cells | planned 50,000 (estimate) | 57,476 with 19 macros (flow), 12,132 clocked flops | 55,382 with 19 macros, 11,921 registers |
+| outline | 3:2, taller than wide, fixed at RTL freeze | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 54.4% of the core routed | the same outline; 53.9% of the core routed |
+| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | 32 of 32 |
+| coverage of the RTL | 90% of lines and branches | 99.28% of lines, 98.98% of branches | 99.25% of lines, 98.95% of branches |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 with 3 survivors (listed under open), 20 of 20 in control | all caught, all in control |
+| DRC, LVS | no class beyond a stock block's | passed | passed |
 
 The SRAM views are single-corner, so every figure that depends on SRAM timing or power is an
 estimate.
@@ -93,6 +93,12 @@ release 1.1, and `signoff/waterbuck_dpc_eco1.toml` (the locked limits of release
 off. The ECO's scripts and patches stay in `eco/eco1/`, outside the build and CI. They run at
 commit a4728fc, whose `rtl/` is release 1.0's and whose Makefile includes `eco/eco1/eco1.mk`.
 
+The run `release_1_1` took 3 hours 8 minutes on 8 threads (detailed routing 7,681 s at 34.4 GB)
+and ended with setup +0.6 ps at SS and hold +0.8 ps at FF in the flow's report, after the
+threshold-voltage ECO. Its full sign-off (8,861 s, recorded in `runs/signoff.csv` by commit
+bb6b1bb) gives SIGNOFF PASS with setup +0.83 ps and hold +0.95 ps. The hand-off views in
+`views/` are this run's. RELEASE_RUN_LINE
+
 ## RTL freeze
 
 The RTL was frozen at commit d1797b3. Its last change copies the `w_out` slot-select flops for
@@ -124,26 +130,30 @@ merging and a read-port copy of a kept register hid RTL registers from sign-off'
 Closed:
 
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
-- full-size RTL with all 19 macros and the seven changes since the freeze; a bench whose twelve runs
-  pass from every start on the RTL and on both netlists, 99.25% line and 98.95% branch coverage,
-  every mutant caught;
+- full-size RTL of release 1.1 with all 19 macros, the seven changes since the freeze and the
+  host-table change with its three mends; a bench whose twelve runs pass from every start on the
+  RTL and on both netlists (sign-off `gatesim`, 24 of 24), 99.28% line and 98.98% branch
+  coverage;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
   a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database, fill and GDS;
-- in the closing run every target above, and its sign-off run: SIGNOFF PASS; the release run of
-  0060488: SIGNOFF PASS;
+- release 1.1: every target above in run `release_1_1` and its full sign-off, SIGNOFF PASS;
+  release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
   the resolved SDC of both modes; integration notes in `doc/integration.rst`.
 
 Open:
 
-- release 1.1: the full sign-off (`make signoff`, with `--record`), coverage and mutants on its
-  RTL and bench, and the release run (`make release`); its layout holds setup at SS by +0.6 ps
-  and hold at FF by +0.8 ps in the flow's report, so any change to the RTL or the flow needs a
-  new run and may need another ECO round (`runs/release_1_1.rst`);
+- three mutants survive release 1.1's bench in sign-off's `mutants` check (27 of 30 caught, above
+  its limit): the host walk's wait for the port's unblocked TLPs (`rtl/dpc_pwb_gate.v:184`,
+  stuck at 1), one bit of the free list's upward search (`rtl/dpc_trk_free_list.v:57`) and the
+  port bit of entry 50 in the let-go of held entries (`rtl/dpc_trk_host_table.v:92`);
+  MUTANT_LINE
+- setup and hold are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF), so any change to the
+  RTL or the flow needs a new run and may need another ECO round (`runs/release_1_1.rst`);
 - weaknesses that the interface specification states as the block's behaviour, found by
   simulation and reading: a completion for an earlier use of a host entry (beyond its Byte Count,
   or sent after its request's abort) can match once the entry has been freed twice more, after
@@ -157,6 +167,8 @@ Open:
 - the bench does not reach an APB read that the core answered just before a core reset (the
   bench cannot place the reset that finely); `make apb_answer` covers that window;
 - `TRACKER_ENTRIES` stays at 512, 14% over the cell estimate (`runs/synthesis_size.rst`);
+- the power and IR-drop figures rest on the SRAMs' single-corner Liberty and the stated SRAM
+  loads, so they are estimates;
 - the ECO tools in `eco/eco1/` (run at a4728fc, no longer used): `place.py` takes every cell pin
   to be on M1, and the route's spacing repair did not clear its last markers (`runs/eco1.rst`).
 
@@ -177,9 +189,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what is mi
 `signoff run signoff/waterbuck_dpc_eco1.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation, the APB answer check (`make apb_answer`) and the flow through
 placement (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`)
-and `signoff run --early` on the placed database. The last CI run on record (of a4728fc, which
-also ran release 1.1's patched copy) passed in 2,363 s; `make ci` of the present tree has not
-been timed, and building the bench alone took about an hour in this session's runs.
+and `signoff run --early` on the placed database. The last CI run on record, of a175e47, passed
+in 4,106 s.
 
 | target | what it does |
 |---|---|
@@ -196,13 +207,12 @@ been timed, and building the bench alone took about an hour in this session's ru
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
 
-A full `make signoff` took 5 hours 20 minutes in the closing run `closing3` (22:48 to 04:08 on
-8 flow threads): the flow to the views 3 hours 12 minutes, of which detailed routing 7,344 s at
-33.7 GB, and sign-off 7,534 s, most of it the single-threaded compilation of the bench and
-gate-level models. The same flow took 6,744 s on the machine that ran the earlier build of 9dfbc34.
-Detailed routing leaves no memory for another large job beside it, and two sign-off runs side by
-side do not fit in 48 GB. `make release` on a built design takes about as long as the sign-off
-part. Every stage of the flow up to
+Release 1.1's run `release_1_1` took 3 hours 8 minutes on 8 flow threads for `make views`
+(detailed routing 7,681 s at 34.4 GB), and its full sign-off 8,861 s (the bench reported after 4,294 s and the gate-level
+simulations after 7,654 s). A full `make signoff` took 5 hours
+20 minutes in release 1.0's closing run `closing3`. Detailed routing leaves no memory for another
+large job beside it, and two full sign-off runs side by side do not fit in 48 GB. `make release`
+on a built design takes about as long as the sign-off part. Every stage of the flow up to
 placement reruns when the content of its inputs changes, not their dates.
 
 ## Repository
