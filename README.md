@@ -97,7 +97,8 @@ The run `release_1_1` took 3 hours 8 minutes on 8 threads (detailed routing 7,68
 and ended with setup +0.6 ps at SS and hold +0.8 ps at FF in the flow's report, after the
 threshold-voltage ECO. Its full sign-off (8,861 s, recorded in `runs/signoff.csv` by commit
 bb6b1bb) gives SIGNOFF PASS with setup +0.83 ps and hold +0.95 ps. The hand-off views in
-`views/` are this run's. RELEASE_RUN_LINE
+`views/` are this run's. The release run (`signoff run --release`) on this build had not ended
+at this commit.
 
 ## RTL freeze
 
@@ -151,7 +152,6 @@ Open:
   its limit): the host walk's wait for the port's unblocked TLPs (`rtl/dpc_pwb_gate.v:184`,
   stuck at 1), one bit of the free list's upward search (`rtl/dpc_trk_free_list.v:57`) and the
   port bit of entry 50 in the let-go of held entries (`rtl/dpc_trk_host_table.v:92`);
-  MUTANT_LINE
 - setup and hold are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF), so any change to the
   RTL or the flow needs a new run and may need another ECO round (`runs/release_1_1.rst`);
 - weaknesses that the interface specification states as the block's behaviour, found by
