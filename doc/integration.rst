@@ -9,9 +9,10 @@ crosses the other way. The APB slave and the RAS outputs are on the north edge, 
 reset and scan pins on the south edge.
 
 Ports and registers are specified in the interface specification. These notes give what chip
-integration must provide and what it can rely on. The layout, timing and test figures come from
-the closing run (``closing3``), a full build of commit 283c429 (the RTL and flow of 9dfbc34) whose
-routed database wrote the views in ``views/``. The points that are still open for integration are listed at the end.
+integration must provide and what it can rely on. The layout, timing and test figures are those
+of release 1.1, from run ``release_1_1`` (``make views`` of commit 215f758 from an empty build in
+a clean clone), whose routed database wrote the views in ``views/``. The points that are still
+open for integration are listed at the end.
 
 Outline and placement
 ---------------------
@@ -268,7 +269,7 @@ Timing models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views/waterbuck_dpc_slow.lib`` (SS, 0.63 V, 100 C) and ``views/waterbuck_dpc_fast.lib`` (FF,
-0.77 V, 0 C) are models of the routed block of ``closing3`` with its extracted parasitics. Both
+0.77 V, 0 C) are models of the routed block of ``release_1_1`` with its extracted parasitics. Both
 define the cell ``waterbuck_dpc``. They are meant to be used this way:
 
 - One corner per timing session. The slow model goes into the setup session and the fast model
@@ -278,17 +279,19 @@ define the cell ``waterbuck_dpc``. They are meant to be used this way:
 - The arcs count no driving cell. The models were written with the outside drivers of the
   constraints held back, so the chip's own drivers and nets are timed by the chip's analysis. The
   input capacitance of each pin is in the model. Among the signal pins the largest at SS is
-  25.2 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. On the east
-  edge the largest at SS are 12.9 fF on ``e_req_ready``, up to 9.1 fF on ``e_cpl_hdr`` bits and
-  7.8 fF on ``e_scpl_ready``, and the fabric agent's drivers must be sized for them.
+  28.9 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. On the east
+  edge the largest at SS are on the completion tag bits ``e_cpl_hdr[79:72]`` (19.1 to 27.2 fF),
+  followed by up to 14.3 fF on ``e_cpl_data`` bits and 10.9 fF on ``e_req_ready``, and the fabric
+  agent's drivers must be sized for them.
 - The block's clock tree is inside the model. Every arc is referenced to the ``clk`` or ``pclk``
   pin and includes the insertion delay from the pin to the register, with no source latency. The
   chip's analysis propagates its own tree up to the pin and must not add the block's insertion
-  again. The models record the tree as a clock path from the pin of 187.4 to 306.3 ps at SS and
-  144.6 to 240.4 ps at FF for ``clk``, and 64.8 to 87.5 ps at SS and 45.9 to 58.1 ps at FF for
+  again. The models record the tree as a clock path from the pin of 228.1 to 325.8 ps at SS and
+  170.2 to 245.8 ps at FF for ``clk``, and 66.0 to 91.2 ps at SS and 47.1 to 61.1 ps at FF for
   ``pclk``.
 
-The worst constraints and delays of the ``closing3`` models, with the outside loads of the budgets:
+The worst constraints and delays of the ``release_1_1`` models, with the outside loads of the
+budgets:
 
 .. list-table::
    :header-rows: 1
@@ -298,46 +301,46 @@ The worst constraints and delays of the ``closing3`` models, with the outside lo
      - FF (ps)
      - Worst pin
    * - setup of ``w_out_ready``
-     - 143.3
-     - 86.4
+     - 136.5
+     - 91.6
      -
    * - setup of the other ``w_*`` inputs
-     - 20.9
-     - -63.4
-     - ``w_in_data[89]``
+     - 5.1
+     - -65.5
+     - ``w_in_data[210]``
    * - setup of ``e_req_ready``
-     - 65.5
-     - 25.5
+     - 57.8
+     - 43.3
      -
    * - setup of the other ``e_*`` inputs
-     - 17.6
-     - -55.9
-     - ``e_cpl_eop`` (SS), ``e_cpl_hdr[76]`` (FF)
+     - 16.6
+     - -57.3
+     - ``e_cpl_hdr[42]``
    * - hold of a ``clk`` input
-     - 173.5
-     - 145.3
-     - ``w_in_port[1]``
+     - 216.6
+     - 164.7
+     - ``e_cpl_data[76]``
    * - clock to a ``w_*`` output, 4 fF
-     - 339.1 to 586.5
-     - 230.8 to 356.2
-     - ``w_in_ready``
+     - 355.6 to 586.4
+     - 244.3 to 373.0
+     - ``w_out_hdr[11]`` (SS), ``w_contain[0]`` (FF)
    * - clock to an ``e_*`` output, 10 fF
-     - 341.0 to 588.5
-     - 223.6 to 403.1
-     - ``e_req_data[45]`` (SS), ``e_req_data[125]`` (FF)
+     - 378.2 to 599.4
+     - 254.9 to 416.3
+     - ``e_req_data[217]`` (SS), ``e_req_data[96]`` (FF)
    * - clock to a ``ras_*`` output, 10 fF
-     - 385.7 to 556.4
-     - 240.8 to 331.6
-     - ``ras_contained[3]``
+     - 385.4 to 543.3
+     - 259.3 to 339.5
+     - ``ras_contained[0]``
    * - clock to an ``apb_*`` output, 10 fF
-     - 193.3 to 364.0
-     - 113.1 to 197.0
+     - 203.7 to 345.7
+     - 120.0 to 190.1
      - ``apb_pslverr``
 
 Clock insertion that the neighbours must match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock summaries of ``closing3`` (``views/waterbuck_dpc_slow_clocks.txt`` and
+The clock summaries of ``release_1_1`` (``views/waterbuck_dpc_slow_clocks.txt`` and
 ``views/waterbuck_dpc_fast_clocks.txt``) give these arrivals after the clock pins, on extracted
 parasitics and midway between the early and the late arrival:
 
@@ -347,21 +350,21 @@ parasitics and midway between the early and the late arrival:
    * - Sinks
      - SS min, mean, max (ps)
      - FF min, mean, max (ps)
-   * - 11,843 ``clk`` flops
-     - 218.2, 248.0, 283.3
-     - 153.7, 184.9, 219.1
+   * - 12,054 ``clk`` flops
+     - 247.4, 268.4, 304.8
+     - 179.6, 197.0, 228.7
    * - 34 SRAM clock pins
-     - 206.5, 243.5, 280.3
-     - 160.8, 182.0, 213.9
+     - 247.8, 272.3, 302.5
+     - 180.7, 200.1, 232.0
    * - 78 ``pclk`` flops
-     - 108.1, 115.5, 121.9
-     - 64.1, 69.0, 73.1
+     - 106.5, 115.7, 123.1
+     - 63.7, 69.7, 74.3
 
 The flop mean is the insertion that the neighbours' trees must match. A neighbour whose port
-registers are clocked 248.0 ps after the block's ``clk`` pin at SS, or 184.9 ps at FF, sees exactly
+registers are clocked 268.4 ps after the block's ``clk`` pin at SS, or 197.0 ps at FF, sees exactly
 the budgets above.
 
-The windows below are worked out from the worst arcs of the ``closing3`` models, with the minimum
+The windows below are worked out from the worst arcs of the ``release_1_1`` models, with the minimum
 delays of 0 ps and the clock uncertainty (27 ps setup, 8 ps hold) counted once more on top of the
 models. For a neighbour's clock that arrives at its port registers L after the block's ``clk``
 pin, each kind of port path gives one bound:
@@ -373,7 +376,7 @@ pin, each kind of port path gives one bound:
 - setup at the neighbour: L is at least the longest clock to output plus the output budget and
   27 ps, less 909 ps
 
-For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 143.3 - 27 = 378.7 ps. The scan
+For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 136.5 - 27 = 385.5 ps. The scan
 ports carry nothing in the functional mode, so they are left out. Taking the tightest bound at each
 end over every other ``clk`` port, the neighbour's clock may arrive within these windows, measured
 from the block's ``clk`` pin:
@@ -387,20 +390,23 @@ from the block's ``clk`` pin:
      - Latest (ps)
      - Set by
    * - SS
-     - 181.5
-     - hold of ``w_in_port[1]``
-     - 331.1
-     - hold at the neighbour, from ``w_out_data[17]``
+     - 224.6
+     - hold of ``e_cpl_data[76]``
+     - 347.6
+     - hold at the neighbour, from ``w_out_data[202]``
    * - FF
-     - 153.3
-     - hold of ``w_in_port[1]``
-     - 215.6
-     - hold at the neighbour, from ``e_req_port[0]``
+     - 172.7
+     - hold of ``e_cpl_data[76]``
+     - 236.3
+     - hold at the neighbour, from ``w_out_data[202]``
 
-The SS mean of 248.0 ps lies 66.5 ps inside the early end of its window and 83.1 ps inside the
-late end. The FF mean of 184.9 ps lies 31.6 ps inside
-the early end and 30.7 ps inside the late end, so the FF window is the narrower one to meet. A
-neighbour that is faster than the window at FF must add delay on its side of the inputs.
+The SS mean of 268.4 ps lies 43.8 ps inside the early end of its window and 79.2 ps inside the
+late end. The FF mean of 197.0 ps lies 24.3 ps inside the early end and 39.3 ps inside the late
+end, so the FF window is the narrower one to meet, and its early end is the tightest bound. The
+early end is much nearer the mean than in release 1.0, whose models left 66.5 ps at SS and
+31.6 ps at FF, because the hold constraints of the completion inputs grew by more than the flop
+mean did. A neighbour that is faster than the window at FF must add delay on its side of the
+inputs.
 
 Resets
 ------
@@ -612,7 +618,7 @@ Test
 
 Scan is full scan with 16 chains. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``, so no
 chain crosses a clock domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAM
-macros are not on the chains. The scan chain table of ``closing3`` (``make views``) gives the
+macros are not on the chains. The scan chain table of ``release_1_1`` (``make views``) gives the
 chains as stitched:
 
 .. list-table::
@@ -622,13 +628,13 @@ chains as stitched:
      - Clock
      - Flops per chain
      - Pattern at ``scan_out``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
-     - 789
+     - 803
      - inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk``
-     - 790
+     - 804
      - as loaded
    * - 15
      - ``pclk``
@@ -636,14 +642,14 @@ chains as stitched:
      - as loaded
 
 The scan flops have an inverted output only, so each flop inverts the stream once and a chain of
-odd length delivers its pattern inverted at ``scan_out``. The chains hold all 11,921 flops of the
+odd length delivers its pattern inverted at ``scan_out``. The chains hold all 12,132 flops of the
 block.
 
 In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` is the only test
 pin: it selects the scan input of every flop and also opens every clock gate, and it must be low
 in functional operation. The block has no separate test-mode pin, and the resets need no test
 control, because the reset synchronizers are ordinary scan flops and every reset is synchronous.
-A load of the longest chain takes 790 shift cycles, 7.9 us. In ``closing3`` the scan shift
+A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_1`` the scan shift
 simulation (``make scan_test``) passed a flush and a load through every chain on the final
 netlist, 32 of 32 with no errors. Capture with test patterns was neither generated nor timed
 beyond the functional mode.
@@ -774,12 +780,16 @@ depends on it is an estimate.
 Open points
 -----------
 
-- The block is signed off by the closing run's full sign-off (SIGNOFF PASS, setup +0.3 ps at SS,
-  hold +5.4 ps at FF, every port register within 35.4 ps of the mean, scan shift 32 of 32).  The
-  release run of the same database gives SIGNOFF PASS (30 checks, 04:11 to 06:12).
-- Setup at SS inside the block holds by only 0.3 ps. The port budgets are the specification's
-  and were met with their full values, so the margin does not reach the neighbours, but any
-  rebuild of the block needs its own sign-off.
+- Release 1.1 is signed off by the full sign-off of ``signoff/waterbuck_dpc_eco1.toml`` on the
+  build of ``release_1_1`` (SIGNOFF PASS with 29 checks, setup +0.83 ps at SS, hold +0.95 ps at
+  FF, every port register within 32.2 ps of the mean, scan shift 32 of 32).
+- Setup at SS inside the block is met by only 0.83 ps. The port budgets are the specification's
+  and were met with their full values, but any rebuild of the block needs its own sign-off.
+- Hold at FF is met by only 0.95 ps. Its worst path runs from the ``e_req_ready`` pin to the
+  read enable of buffer data SRAM 7 and is timed with the port's minimum input delay of 0 ps from
+  the flop mean, so on that pin the fabric agent's own clock-to-output delay is nearly all of the
+  hold margin. The fast model is more lenient on this pin, whose hold bound in the window above
+  lies 24.7 ps before the FF mean, and the difference has not been explained.
 - A mirrored placement (MY) was not built or checked, and the abstract does not allow it.
 - How the bumps, the package and the chip supply share the remaining drop is not analysed here.
 - Capture with test patterns and an ATPG coverage figure do not exist.

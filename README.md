@@ -154,6 +154,10 @@ Open:
   port bit of entry 50 in the let-go of held entries (`rtl/dpc_trk_host_table.v:92`);
 - setup and hold are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF), so any change to the
   RTL or the flow needs a new run and may need another ECO round (`runs/release_1_1.rst`);
+- the fast timing model puts the hold bound of `e_req_ready` 24.7 ps before the FF flop mean,
+  while sign-off's worst FF hold path starts at that pin with +0.95 ps at 0 ps input delay; the
+  difference is not explained, so the FF early end of the neighbours' window in
+  `doc/integration.rst` should not be relied on for that pin until it is;
 - weaknesses that the interface specification states as the block's behaviour, found by
   simulation and reading: a completion for an earlier use of a host entry (beyond its Byte Count,
   or sent after its request's abort) can match once the entry has been freed twice more, after
