@@ -201,3 +201,19 @@ Setup and hold are met by under 1 ps: +0.6 ps and +0.8 ps in the flow's report, 
 +0.95 ps in sign-off's, against +0.3 ps and +5.4 ps in release 1.0's closing run. The worst hold
 path runs from the ``e_req_ready`` port into an SRAM's read enable, so it depends on the input
 budget of that port as well as on the layout.
+
+Release run
+-----------
+
+``signoff run signoff/waterbuck_dpc_eco1.toml --release --out build/signoff/release`` ran at
+commit bb6b1bb (which adds the record above and changes no flow input) on the same build, from
+18:33 to 20:58, with the bench of a175e47:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 4587 s
+   PASS  mutants      2 of 2 items passed, 7017 s
+   PASS  gatesim      24 of 24 items passed, 8652 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS waterbuck_dpc_eco1: 30 passed; not applicable: frozen, antenna, levels, faults
+

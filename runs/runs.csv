@@ -86,3 +86,4 @@ eco1_repair8,"9bdb9bf, eco/eco1/repair.sh on the seventh route (rounds 2-5 with 
 release_1_1,"215f758, make views in a clean clone, 8 threads",flow to views (threshold-voltage ECO last),0.6,0.0,0.8,0,0 markers,10499,"new run from the RTL; detailed route 7681 s at 34.4 GB; flow report at SS and FF"
 release_1_1_full,"a175e47 on the build of release_1_1, signoff run --record",sign-off waterbuck_dpc_eco1,0.831,,0.948,,0 (routing); drc pass,10499,"SIGNOFF PASS: 29 passed; 8861 s; mutants 27 of 30 (3 survivors), control 20 of 20; scan 32/32, measure passes"
 ci_a175e47,"a175e47, .ci/run in a clean clone, empty environment",CI,,,,,,,"passed in 4106 s"
+release_1_1_release,"bb6b1bb on the build of release_1_1, signoff run --release",release bars waterbuck_dpc_eco1,0.831,,0.948,,0 (routing); drc pass,10499,"SIGNOFF PASS: 30 passed, record 21 of 21; 18:33-20:58"

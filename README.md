@@ -18,7 +18,7 @@ in a clean clone. Its full sign-off, `signoff run signoff/waterbuck_dpc_eco1.tom
 commit a175e47 on that build (whose flow inputs are those of 215f758), gives SIGNOFF PASS: 29
 checks passed, and frozen, antenna, levels, faults and record had nothing to judge
 (`runs/release_1_1.rst`). `make scan_test` and `make measure` pass on the same build. The
-release run is recorded in Release 1.1 below. Three mutants survive the bench (listed under
+release run of bb6b1bb gives SIGNOFF PASS as well (Release 1.1 below). Three mutants survive the bench (listed under
 open), and setup and hold are met by under 1 ps. Release 1.0 stays signed off at 0060488.
 
 ## Targets and results
@@ -97,8 +97,10 @@ The run `release_1_1` took 3 hours 8 minutes on 8 threads (detailed routing 7,68
 and ended with setup +0.6 ps at SS and hold +0.8 ps at FF in the flow's report, after the
 threshold-voltage ECO. Its full sign-off (8,861 s, recorded in `runs/signoff.csv` by commit
 bb6b1bb) gives SIGNOFF PASS with setup +0.83 ps and hold +0.95 ps. The hand-off views in
-`views/` are this run's. The release run (`signoff run --release`) on this build had not ended
-at this commit.
+`views/` are this run's. The release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release`
+on the same build at commit bb6b1bb, ran from 18:33 to 20:58 and gives SIGNOFF PASS: 30 checks
+passed, among them `record` (21 of 21 figures within the record tolerance of `runs/signoff.csv`),
+and nothing open.
 
 ## RTL freeze
 
@@ -140,8 +142,8 @@ Closed:
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database, fill and GDS;
-- release 1.1: every target above in run `release_1_1` and its full sign-off, SIGNOFF PASS;
-  release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
+- release 1.1: every target above in run `release_1_1`, its full sign-off and its release run,
+  SIGNOFF PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
   the resolved SDC of both modes; integration notes in `doc/integration.rst`.
