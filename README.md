@@ -153,7 +153,12 @@ Open:
 - three mutants survive release 1.1's bench in sign-off's `mutants` check (27 of 30 caught, above
   its limit): the host walk's wait for the port's unblocked TLPs (`rtl/dpc_pwb_gate.v:184`,
   stuck at 1), one bit of the free list's upward search (`rtl/dpc_trk_free_list.v:57`) and the
-  port bit of entry 50 in the let-go of held entries (`rtl/dpc_trk_host_table.v:92`);
+  port bit of entry 50 in the let-go of held entries (`rtl/dpc_trk_host_table.v:92`). The
+  second, as drawn, sits on entry 8's comparator, where it changes no output (all 64 values of
+  `cand_index` give the same result), so no test can catch it. Bench cases that catch the other
+  two on hand-mutated RTL copies are on branch `bench-mutants` (`runs/mutant_tests_1_1.rst`
+  there); sign-off's bench, coverage and mutant checks have not run on them, so they are not on
+  the main line;
 - setup and hold are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF), so any change to the
   RTL or the flow needs a new run and may need another ECO round (`runs/release_1_1.rst`);
 - the fast timing model puts the hold bound of `e_req_ready` 24.7 ps before the FF flop mean,
