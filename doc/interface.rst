@@ -705,9 +705,10 @@ set.
 ``HOST_USE`` counts host-table entries. A request is counted from the cycle it takes its entry,
 which can be some cycles after it was accepted (up to three requests wait in input slots), and a
 request to a contained port takes none. An entry is freed at the lookup of its last completion,
-before that completion leaves on ``e_req``, or when its abort is chosen, before the abort leaves on
-``e_scpl``. ``HOST_USE`` therefore equals the number of host requests still open only while
-``e_hreq``, ``e_req`` and ``e_scpl`` are idle.
+before that completion leaves on ``e_req``, and an entry aborted by the host table leaves the count
+when it is let go (see Host requests and the host table), not when its abort is chosen.
+``HOST_USE`` therefore equals the number of host requests still open only while ``e_hreq``,
+``e_req`` and ``e_scpl`` are idle and no entry is held.
 
 Header log
 ~~~~~~~~~~
