@@ -1236,6 +1236,9 @@ package dpc_model_pkg;
             || host_timed_out(rec, 8)))
         bench_fail($sformatf("e_scpl: abort for host tag %03h on port %0d, which was neither contained nor timed out",
                              tag, rec.port));
+      if (!host_timed_out(rec, 8) && answer_below_mark(rec))
+        bench_fail($sformatf("e_scpl: abort for host tag %03h on port %0d while its last completion, below the mark, was still buffered",
+                             tag, rec.port));
       rec.answer = 2;
       rec.t_end = now;
       bench_note($sformatf("host %0d port %0d tag %03h aborted", rec.id, rec.port, rec.host_tag));
@@ -1254,6 +1257,16 @@ package dpc_model_pkg;
         end
         foreach (free_indices[i]) host_index_gen.delete(free_indices[i]);
       end
+    endfunction
+
+    // A last completion that will pass the gate and frees the entry at its lookup. A host walk
+    // waits for it, so only a timeout can abort its request first.
+    function bit answer_below_mark(host_rec rec);
+      foreach (ereq_q[i]) begin
+        ereq_item item = ereq_q[i];
+        if (item.has_host && item.host == rec && item.host_last && item.fate == FATE_PASS) return 1;
+      end
+      return 0;
     endfunction
 
     // Completions of the request still buffered at its abort. The last one misses at its lookup,

@@ -1048,6 +1048,13 @@
     check_all_registers("after the byte-enable aborts");
     group_ok("abort fields");
 
+    // entries handed out in turn around entries still in use, then an aborted entry of port 1
+    // held while port 1 has a TLP buffered
+    entry_order();
+    group_ok("entry order");
+    held_odd_port();
+    group_ok("held on port 1");
+
     // a request waiting for a stalled w_out, alone and behind a long host posted write, then a
     // device answer buffered across its request's abort, each from a core reset
     for (int variant = 0; variant < 3; variant++) begin
@@ -1062,6 +1069,177 @@
         group_ok("held entry");
       end
     end
+  endtask
+
+  // one host request to the port, taken and answered alone
+  task automatic single_request(bit [1:0] port, output host_rec rec);
+    tlp_list cpls;
+    send_host_request(make_host_request(port, HOST_CFGRD));
+    take_held(port, rec);
+    cpls = device_completions(rec, DEVICE_ANSWER);
+    foreach (cpls[k]) win_cpl_q.push_back(cpls[k]);
+    wait_answer(rec, 2000);
+  endtask
+
+  // A single request leaves the table empty with entry e0 taken last. A burst of 63 then takes
+  // the 63 entries above e0, their devices answer all but the entries numbered 2 mod 4, and a
+  // second burst fills the table again. It must take e0 and then, going up from e0, every entry
+  // not numbered 2 mod 4, so that the read after entry 4k + 1 takes entry 4k + 3.
+  task automatic entry_order();
+    host_rec rec;
+    host_rec kept[$];
+    int expected[$];
+    int count;
+    int waited = 0;
+    int start;
+    reg_write(R_HOST_TIMEOUT, 32'h0000_003F);
+    device_mode[0] = DEVICE_HOLD;
+
+    // e0 must lie outside the pattern's pairs, or one pair would go unchecked
+    single_request(0, rec);
+    while (rec.dut_tag[5:0] % 4 >= 2) single_request(0, rec);
+    start = int'(rec.dut_tag[5:0]);
+
+    for (int i = 0; i < HOST_ENTRIES - 1; i++) send_host_request(make_host_request(0, HOST_CFGRD));
+    wait_held(HOST_ENTRIES - 1);
+    check_count++;
+    foreach (device_held[i]) begin
+      if (device_held[i].dut_tag[5:0] != 6'(start + 1 + i))
+        bench_fail($sformatf("entry order: request %0d of the first burst took entry %0d, expected %0d", i,
+                             device_held[i].dut_tag[5:0], (start + 1 + i) % 64));
+    end
+    foreach (device_held[i]) begin
+      if (device_held[i].dut_tag[5:0] % 4 == 2) begin
+        kept.push_back(device_held[i]);
+      end else begin
+        tlp_list cpls = device_completions(device_held[i], DEVICE_ANSWER);
+        foreach (cpls[k]) win_cpl_q.push_back(cpls[k]);
+      end
+    end
+    device_held.delete();
+    while (model.hosts_open() > kept.size() && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.hosts_open() != kept.size())
+      bench_fail($sformatf("entry order: %0d host requests open, expected the %0d kept", model.hosts_open(), kept.size()));
+
+    expected.push_back(start);
+    for (int step = 1; step < 64; step++) if ((start + step) % 4 != 2) expected.push_back((start + step) % 64);
+    count = expected.size();
+    for (int i = 0; i < count; i++) send_host_request(make_host_request(0, HOST_CFGRD));
+    wait_held(count);
+    $display("NOTE entry order: %0d requests kept, the second burst of %0d from entry %0d", kept.size(), count, start);
+    check_count++;
+    for (int i = 0; i < count && i < device_held.size(); i++) begin
+      if (device_held[i].dut_tag[5:0] != 6'(expected[i])) begin
+        bench_fail($sformatf("entry order: request %0d of the second burst took entry %0d after entry %0d, expected %0d",
+                             i, device_held[i].dut_tag[5:0], (i == 0) ? start : expected[i - 1], expected[i]));
+        break;
+      end
+    end
+
+    foreach (kept[i]) begin
+      tlp_list cpls = device_completions(kept[i], DEVICE_ANSWER);
+      foreach (cpls[k]) win_cpl_q.push_back(cpls[k]);
+    end
+    device_release(0, DEVICE_ANSWER);
+    device_mode[0] = DEVICE_ANSWER;
+    drain();
+    if (model.hosts_open() != 0) bench_fail("entry order: host requests left open");
+  endtask
+
+  // Request A of port 1 takes entry 50 and every other entry is then taken by port 0, whose
+  // requests are sent more than one timer step after A, so A times out alone. A's answer waits
+  // in the buffer behind posted writes of port 3 under e_req backpressure, so entry 50 stays held
+  // after A's abort and e_hreq_ready stays low. One step later port 0's requests time out, and a
+  // request waiting on e_hreq takes the first entry they free, never entry 50, while the answer
+  // still waits. It then misses. Port 0 has nothing buffered, so a table that took entry 50 for
+  // port 0 or 2 would let it go at once, and the free list would hand it out next.
+  localparam int HELD_ENTRY = 50;
+
+  task automatic held_odd_port();
+    host_rec rec;
+    host_rec first;
+    host_rec probe;
+    tlp_list cpls;
+    int steps = 0;
+    longint window_end;
+    bit ready_seen = 1'b0;
+    reg_write(R_HOST_TIMEOUT, 32'h0000_0000);
+    device_mode[2] = DEVICE_HOLD;
+    do begin
+      single_request(2, rec);
+      steps++;
+    end while (rec.dut_tag[5:0] != 6'(HELD_ENTRY - 1) && steps < 70);
+
+    device_mode[1] = DEVICE_HOLD;
+    send_host_request(make_host_request(1, HOST_CFGRD));
+    take_held(1, first);
+    check_count++;
+    if (first.dut_tag[5:0] != 6'(HELD_ENTRY))
+      bench_fail($sformatf("held on port 1: request A took entry %0d after entry %0d, expected %0d",
+                           first.dut_tag[5:0], HELD_ENTRY - 1, HELD_ENTRY));
+
+    ereq_ready_mode = READY_OFF;
+    for (int i = 0; i < 24; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
+    wait_sent();
+    cpls = device_completions(first, DEVICE_ANSWER);
+    foreach (cpls[k]) win_cpl_q.push_back(cpls[k]);
+    wait_sent();
+
+    // the rest of the table, one timer step after A left on w_out
+    while (cycle < first.t_sent + 260) @(posedge clk);
+    device_mode[0] = DEVICE_HOLD;
+    for (int i = 0; i < HOST_ENTRIES - 1; i++) send_host_request(make_host_request(0, HOST_CFGRD));
+    wait_held(HOST_ENTRIES - 1);
+    check_count++;
+    foreach (device_held[i]) begin
+      if (device_held[i].dut_tag[5:0] != 6'(HELD_ENTRY + 1 + i)) begin
+        bench_fail($sformatf("held on port 1: request %0d of port 0 took entry %0d, expected %0d", i,
+                             device_held[i].dut_tag[5:0], (HELD_ENTRY + 1 + i) % 64));
+        break;
+      end
+    end
+    device_mode[2] = DEVICE_HOLD;
+    send_host_request(make_host_request(2, HOST_CFGRD));
+
+    wait_answer(first, 2000);
+    window_end = cycle + 100;
+    check_count++;
+    if (first.answer != 2) bench_fail("held on port 1: request A was not ended by its timeout");
+    while (cycle < window_end) begin
+      @(posedge clk);
+      if (e_hreq_ready && !ready_seen) begin
+        bench_fail($sformatf("held on port 1: e_hreq_ready high while entry %0d is held for A's buffered answer",
+                             HELD_ENTRY));
+        ready_seen = 1'b1;
+      end
+    end
+
+    // port 0's timeouts free entries while A's answer still waits
+    take_held(2, probe);
+    check_count++;
+    if (probe.t_accept < window_end)
+      bench_fail($sformatf("held on port 1: a request was taken at cycle %0d with every entry in use or held",
+                           probe.t_accept));
+    else if (probe.dut_tag[5:0] == 6'(HELD_ENTRY))
+      bench_fail($sformatf("held on port 1: entry %0d handed out again while A's answer was still buffered", HELD_ENTRY));
+    $display("NOTE held on port 1: A sent on w_out at cycle %0d and aborted at %0d, the next request taken at %0d into entry %0d",
+             first.t_sent, first.t_end, probe.t_accept, probe.dut_tag[5:0]);
+    ereq_ready_mode = READY_ON;
+    cpls = device_completions(probe, DEVICE_ANSWER);
+    foreach (cpls[k]) win_cpl_q.push_back(cpls[k]);
+    wait_answer(probe, 2000);
+    check_count++;
+    if (probe.answer != 1) bench_fail("held on port 1: the request after the hold was not answered by its completion");
+
+    // port 0's requests time out
+    device_held.delete();
+    for (int p = 0; p < 3; p++) device_mode[p] = DEVICE_ANSWER;
+    drain();
+    if (model.hosts_open() != 0) bench_fail("held on port 1: host requests left open");
+    check_unexpected(1, "A's answer, buffered across its abort");
   endtask
 
   // edges after rst_n rose, counted as check_host_hold counts them
