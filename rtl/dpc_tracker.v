@@ -43,6 +43,7 @@ module dpc_tracker #(
     output reg  [9:0]          trk_read_use,
     output wire [6:0]          trk_host_use,
     input  wire [15:0]         cfg_host_timeout,
+    input  wire                pwb_accept_ok,
 
     input  wire                e_cpl_valid,
     output reg                 e_cpl_ready,
@@ -585,6 +586,7 @@ module dpc_tracker #(
         .scan_en         (scan_en),
         .generation      (generation),
         .cfg_host_timeout(cfg_host_timeout),
+        .accept_ok       (pwb_accept_ok),
         .hwalk_ok        (pwb_hwalk_ok),
         .alloc           (host_alloc),
         .alloc_word      (host_pick_word),

@@ -7,6 +7,7 @@ module dpc_trk_host_table #(
     input  wire        scan_en,
     input  wire        generation,
     input  wire [15:0] cfg_host_timeout,
+    input  wire        accept_ok,
     input  wire [3:0]  hwalk_ok,
 
     input  wire        alloc,
@@ -52,6 +53,7 @@ module dpc_trk_host_table #(
     reg  [3:0]   walk_ok;
     reg          free_last;
     reg  [7:0]   prescale;
+    reg          win_open;
     wire [15:0]  tick_count;
     wire         tick;
 
@@ -211,15 +213,21 @@ module dpc_trk_host_table #(
     );
 
     // timeout timer
-    wire tick_wrap = prescale == 8'hff;
+    // The timer counts only cycles in which w_in is open. win_open is w_in_ready, registered from
+    // the same buffer signal, apart from its reset value: it is high in the first cycle after the
+    // core reset, where w_in_ready is still low. While the block refuses w_in, a device answer
+    // sent in time can be kept in front of w_in, so that time must not age the entries.
+    wire tick_wrap = win_open && prescale == 8'hff;
 
     assign tick = tick_wrap && tick_count >= cfg_host_timeout;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             prescale <= 8'd0;
+            win_open <= 1'b1;
         end else begin
-            prescale <= prescale + 8'd1;
+            prescale <= prescale + {7'd0, win_open};
+            win_open <= accept_ok;
         end
     end
 

@@ -368,6 +368,7 @@ module waterbuck_dpc #(
         .trk_read_use         (trk_read_use),
         .trk_host_use         (trk_host_use),
         .cfg_host_timeout     (cfg_host_timeout),
+        .pwb_accept_ok        (pwb_accept_ok),
         .e_cpl_valid          (e_cpl_valid),
         .e_cpl_ready          (trk_cpl_ready),
         .e_cpl_sop            (e_cpl_sop),
