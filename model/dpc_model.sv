@@ -29,6 +29,8 @@ package dpc_model_pkg;
 
   // bench-wide state
   longint now = 0;
+  // cycles in which w_in_ready was high: the host timer counts only these
+  longint open_now = 0;
   int unsigned fail_count = 0;
   int unsigned check_count = 0;
   bit verbose = 0;
@@ -298,6 +300,8 @@ package dpc_model_pkg;
     bit [9:0] host_tag = 0;
     longint t_accept = 0;
     longint t_sent = -1;
+    longint open_accept = 0;
+    longint open_sent = -1;
     int timeout_cycles = 0;
     bit forwarded = 0;
     bit dropped_at_wout = 0;
@@ -571,9 +575,10 @@ package dpc_model_pkg;
       return (int'(host_timeout) + 1) * 256;
     endfunction
 
-    // an entry ages from the w_out transfer of its request and times out at the third tick
+    // An entry ages from the w_out transfer of its request and times out at the third tick. The
+    // timer counts only cycles in which w_in_ready is high.
     function bit host_timed_out(host_rec rec, int slack);
-      return rec.t_sent >= 0 && now >= rec.t_sent + 2 * rec.timeout_cycles - slack;
+      return rec.t_sent >= 0 && open_now >= rec.open_sent + 2 * rec.timeout_cycles - slack;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1006,6 +1011,7 @@ package dpc_model_pkg;
       rec.port = tlp.port;
       rec.host_tag = req_tag(tlp.hdr);
       rec.t_accept = now;
+      rec.open_accept = open_now;
       rec.timeout_cycles = host_timeout_cycles();
       rec.forwarded = 0;
       rec.dut_tag_valid = 0;
@@ -1178,6 +1184,7 @@ package dpc_model_pkg;
       rec.dut_tag = tag;
       rec.dut_tag_valid = 1;
       rec.t_sent = now;
+      rec.open_sent = open_now;
       rec.timeout_cycles = host_timeout_cycles();
       if (rec.answer == 2) begin
         bench_fail($sformatf("w_out: host request %0d (tag %03h) sent after its completer abort", rec.id,

@@ -35,7 +35,7 @@
     foreach (model.hosts[id]) begin
       host_rec rec = model.hosts[id];
       if (rec.answer == 0 && !rec.last_pending && !rec.ever_contained && !rec.must_abort
-          && (rec.t_sent < 0 || cycle < rec.t_sent + 2 * rec.timeout_cycles - 8))
+          && (rec.t_sent < 0 || open_now < rec.open_sent + 2 * rec.timeout_cycles - 8))
         count++;
     end
     return count;
@@ -162,15 +162,20 @@
 
   // e_hreq_ready after a core reset. Edge 0 is the first rising edge of clk with rst_n high, and
   // e_hreq_ready rises at edge 768 * (HOST_TIMEOUT + 1) + 2, with the reset value of HOST_TIMEOUT
-  // or a value written within the first 256 cycles. A later write leaves only the lower bound.
+  // or a value written within the first 256 cycles, later by one edge for each cycle in which
+  // w_in_ready is low after it first rose. A later write leaves only the lower bound.
   localparam int HOST_TIMEOUT_RESET = 'h3F;
   longint host_hold_from = -1;
   int host_hold_value = HOST_TIMEOUT_RESET;
   longint host_hold_seen = 0;
+  bit host_hold_open = 0;
+  longint host_hold_refused = 0;
 
   function automatic void arm_host_hold(longint edge_zero);
     host_hold_from = edge_zero;
     host_hold_value = HOST_TIMEOUT_RESET;
+    host_hold_open = 0;
+    host_hold_refused = 0;
   endfunction
 
   function automatic longint host_hold_edge(int value);
@@ -183,7 +188,10 @@
     longint rise;
     if (host_hold_from < 0) return;
     edge_seen = cycle - host_hold_from - 1;
-    rise = host_hold_edge(host_hold_value < 0 ? 0 : host_hold_value);
+    rise = host_hold_edge(host_hold_value < 0 ? 0 : host_hold_value) + host_hold_refused;
+    // a refusal seen at this edge delays the timer from this edge on
+    if (w_in_ready) host_hold_open = 1;
+    else if (host_hold_open) host_hold_refused++;
     if (e_hreq_ready) begin
       host_hold_seen = edge_seen;
       host_hold_from = -1;
@@ -199,16 +207,16 @@
     end
   endtask
 
-  // Every host request is answered at the latest three ticks after it was sent on w_out. One
-  // dropped for a contained port counts from when it was taken, and one still waiting for w_out
-  // has no limit.
+  // Every host request is answered at the latest three ticks after it was sent on w_out, counted
+  // in cycles with w_in_ready high. One dropped for a contained port counts from when it was
+  // taken, and one still waiting for w_out has no limit.
   task automatic check_host_timeouts();
     foreach (model.hosts[id]) begin
       host_rec rec = model.hosts[id];
-      longint since = rec.t_sent >= 0 ? rec.t_sent : rec.t_accept;
+      longint since = rec.t_sent >= 0 ? rec.open_sent : rec.open_accept;
       if (rec.t_sent < 0 && !rec.ever_contained) continue;
       if (rec.answer == 0 && !rec.last_pending
-          && cycle > since + 3 * rec.timeout_cycles + 256 + scpl_stall_cycles) begin
+          && open_now > since + 3 * rec.timeout_cycles + 256 + scpl_stall_cycles) begin
         bench_fail($sformatf("host request %0d to port %0d (tag %03h) was never answered", rec.id, rec.port,
                              rec.host_tag));
         rec.answer = 3;

@@ -1056,17 +1056,21 @@
     group_ok("held on port 1");
 
     // a request waiting for a stalled w_out, alone and behind a long host posted write, then a
-    // device answer buffered across its request's abort, each from a core reset
-    for (int variant = 0; variant < 3; variant++) begin
+    // device answer buffered across its request's abort, then a device answer kept in front of
+    // w_in by the full buffer, each from a core reset
+    for (int variant = 0; variant < 4; variant++) begin
       if (variant < 2) wout_ready_mode = READY_OFF;
       else ereq_ready_mode = READY_OFF;
       host_quick_reset();
       if (variant < 2) begin
         stalled_request(variant == 1);
         if (variant == 1) group_ok("stalled w_out");
-      end else begin
+      end else if (variant == 2) begin
         buffered_answer();
         group_ok("held entry");
+      end else begin
+        answer_before_win();
+        group_ok("answer before w_in");
       end
     end
   endtask
@@ -1381,6 +1385,95 @@
     end
     track_check_ended("held entry");
     device_mode[0] = DEVICE_ANSWER;
+    wait_credit_grant();
+  endtask
+
+  // A device answer that the block keeps in front of w_in. e_req is stalled from the core reset.
+  // Request A, a CfgRd0 to port 0, leaves w_out, and the device side then sends 40 posted writes
+  // of 64 dwords to port 3 and behind them A's CplD, on w_in in that order. The writes fill the
+  // buffer, so w_in_ready falls with A's answer still waiting on w_in. CfgRd0 requests, left
+  // unanswered, follow one at a time: to port 1 until one takes A's entry with the other entry
+  // generation, then to port 0, so that the next request to take A's entry would be one that A's
+  // answer can match (B). No request may take A's host tag while A's answer waits, since the
+  // device sent it in time, and A's answer must never leave e_req as another request's answer.
+  // The timer counts no cycle in which w_in_ready is low, so A must be ended by its own answer
+  // once e_req moves.
+  task automatic answer_before_win();
+    host_rec first;
+    host_rec taker = null;
+    tlp_list cpls;
+    int sent = 0;
+    int stalled = 0;
+    int waited = 0;
+    bit other_gen = 1'b0;
+    longint refused_at = -1;
+    device_held.delete();
+    device_mode[0] = DEVICE_HOLD;
+    device_mode[1] = DEVICE_HOLD;
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    take_held(0, first);
+    for (int i = 0; i < 40; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
+    cpls = device_completions(first, DEVICE_ANSWER);
+    foreach (cpls[k]) win_q.push_back(cpls[k]);
+
+    while (sent < 300 && taker == null && stalled < 1200) begin
+      if (!hreq_busy && hreq_q.size() == 0) begin
+        send_host_request(make_host_request(other_gen ? 2'd0 : 2'd1, HOST_CFGRD));
+        sent++;
+      end
+      @(posedge clk);
+      if (!w_in_ready && refused_at < 0) refused_at = edge_now();
+      stalled = hreq_busy ? stalled + 1 : 0;
+      foreach (device_held[i]) begin
+        if (device_held[i] != first && device_held[i].dut_tag == first.dut_tag) taker = device_held[i];
+        if (device_held[i].dut_tag == (first.dut_tag ^ 8'h40)) other_gen = 1'b1;
+      end
+    end
+    check_count++;
+    if (refused_at < 0) bench_fail("answer before w_in: w_in_ready never fell, so the case did not arise");
+    if (taker != null)
+      bench_fail($sformatf("answer before w_in: request %0d (port %0d) took host tag %02h while A's answer still waited in front of w_in",
+                           taker.id, taker.port, first.dut_tag));
+    $display("NOTE answer before w_in: A sent on w_out at edge %0d, w_in_ready low from edge %0d, %0d requests after A, %s at edge %0d",
+             first.t_sent - t_rst_rise - 2, refused_at, sent,
+             taker != null ? $sformatf("request %0d (port %0d) took A's host tag %02h", taker.id, taker.port, first.dut_tag)
+                           : (stalled >= 1200 ? "e_hreq stalled" : "no request took A's host tag"), edge_now());
+
+    // e_req moves: the writes drain and A's answer is accepted and looked up
+    ereq_ready_mode = READY_ON;
+    wait_answer(first, 6000);
+    wait_sent();
+    while (model.ereq_q.size() > 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    check_count++;
+    if (first.answer != 1)
+      bench_fail("answer before w_in: A was not ended by its own answer, which the device sent in time");
+    if (first.answer == 2) begin
+      foreach (cpls[k]) begin
+        bit left = 1'b1;
+        foreach (track_cpls[i]) if (track_cpls[i] == cpls[k]) left = 1'b0;
+        if (left) bench_fail("answer before w_in: A's answer left e_req after A's completer abort");
+      end
+    end
+    if (taker != null && taker.answer == 0) begin
+      tlp_list own = device_completions(taker, DEVICE_ANSWER);
+      foreach (own[k]) win_q.push_back(own[k]);
+      wait_sent();
+    end
+    device_held.delete();
+    device_mode[0] = DEVICE_ANSWER;
+    device_mode[1] = DEVICE_ANSWER;
+
+    // the rest end by their timeouts
+    while ((hreq_busy || hreq_q.size() > 0 || model.hosts_open() > 0) && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    track_check_ended("answer before w_in");
     wait_credit_grant();
   endtask
 

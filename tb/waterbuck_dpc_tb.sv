@@ -153,6 +153,8 @@ module waterbuck_dpc_tb;
   int seed = 1;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
+  // a run stops after this many failures (+max_failures=N)
+  int max_failures = 20;
   bit finished = 1'b0;
 
   initial begin
@@ -163,6 +165,7 @@ module waterbuck_dpc_tb;
       clk_low_ns = period_ns - clk_high_ns;
     end
     if ($test$plusargs("verbose")) verbose = 1;
+    void'($value$plusargs("max_failures=%d", max_failures));
   end
 
   initial begin
@@ -191,6 +194,7 @@ module waterbuck_dpc_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     now = cycle;
+    if (w_in_ready) open_now = open_now + 1;
     check_contain_edges();
     monitor_ecpl();
     monitor_ehreq();
@@ -203,7 +207,7 @@ module waterbuck_dpc_tb;
     plan_ecpl();
     plan_ehreq();
     plan_ready();
-    if (fail_count > 20) finish_run();
+    if (fail_count > max_failures) finish_run();
     if (cycle > watchdog_cycles && !finished) begin
       bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_run();
