@@ -471,8 +471,9 @@ synchronizer's setup time, and a pin that changes close to an edge may be seen o
      - one a cycle, the 512th seen at edge 515 when ``e_cpl_flushed`` was already high
    * - ``e_hreq_ready`` high
      -
-     - from edge 768 × (``HOST_TIMEOUT`` + 1) + 2, so 49,154 at the reset value, and the first
-       host request transfers at the next edge
+     - from edge 768 × (``HOST_TIMEOUT`` + 1) + 2, so 49,154 at the reset value, one edge later
+       for each cycle in which ``w_in_ready`` is low after it first rose, and the first host
+       request transfers at the next edge
 
 A beat or request that the neighbour offers in the first cycle after ``rst_n`` rises simply waits
 on its stream until ``ready`` rises. The long wait for ``e_hreq_ready`` is one host timeout (three
@@ -711,15 +712,18 @@ or break the order.
    * - devices
      - Answer a host request within the timeout that was in force when it was sent on ``w_out``,
        and never after its completer abort.
-     - The block aborts no request before it was sent and holds an aborted entry until the answers
-       already buffered for its port have passed, but an answer sent after the abort can still be
-       taken as the answer to a later request that holds the same host entry.
+     - The block aborts no request before it was sent, does not age a request while it refuses
+       ``w_in``, and holds an aborted entry until the answers already buffered for its port have
+       passed. An answer sent in time, even one that waited in front of ``w_in``, therefore never
+       answers a later request, but an answer sent after the abort can still be taken as the
+       answer to a later request that holds the same host entry.
 
 Software sets ``HOST_TIMEOUT`` so that host entries time out before the host's own completion
 timeout, and the host then sees the block's completer abort. A timer tick is
 (``HOST_TIMEOUT`` + 1) × 256 cycles, and an entry times out two to three ticks after its request
-left on ``w_out``. A request that waits for a stalled ``w_out`` does not age, so the host's own
-timeout must also cover the longest stall of ``w_out``. At the reset value (0x3F) a tick is 14.9 us and an entry times out after 29.8 to 44.7 us.
+left on ``w_out``. A request that waits for a stalled ``w_out`` does not age, and the timer stands
+still while ``w_in_ready`` is low, so the host's own timeout must also cover the longest stall of
+``w_out`` and the longest time that the block refuses ``w_in``. At the reset value (0x3F) a tick is 14.9 us and an entry times out after 29.8 to 44.7 us.
 The largest setting gives up to 45.8 ms.
 
 As an example of the digest, the 3-dword MWr with TD set, Length 1, requester 0x0100, First DW BE 0xF, address

@@ -438,12 +438,17 @@ error bit 3 of its port.
 
 Every host request is ended exactly once, either by its last completion or by one completer abort.
 An entry is answered with a completer abort and freed when its port is contained (see above) and
-when it times out. A timer advances one step every 256 cycles and ticks at the end of a step
-once the steps since its last tick, counted from 0, have reached ``HOST_TIMEOUT``, so it ticks
-every (``HOST_TIMEOUT`` + 1) × 256 cycles while the register is not written. A write takes
-effect at the next step. An entry ages only once its request has transferred on ``w_out``, and
-times out at the third tick after that, so between 2 and 3 tick periods after the device got the
-request. No entry is aborted before its request has transferred on ``w_out`` or has been dropped
+when it times out. A timer counts only the cycles in which the block takes ``w_in``: every
+cycle in which ``w_in_ready`` is high, and the first cycle after a core reset. It advances one
+step every 256 such cycles and ticks at the end of a step once the steps since its last tick,
+counted from 0, have reached ``HOST_TIMEOUT``, so it ticks every (``HOST_TIMEOUT`` + 1) × 256
+counted cycles while the register is not written. A write takes effect at the next step. An
+entry ages only once its request has transferred on ``w_out``, and times out at the third tick
+after that, so between 2 and 3 tick periods after the device got the request. While the buffer
+refuses ``w_in`` the timer stands still, so a device answer that waits in front of ``w_in``
+behind the device's earlier TLPs does not age its request. An answer that the device sent within
+the timeout therefore reaches ``w_in`` before its request times out, however long the block held
+it back. No entry is aborted before its request has transferred on ``w_out`` or has been dropped
 in the block because its port was contained, so no host request is sent after its completer
 abort. Aborts from the host table (timeouts and host walks) leave ``e_scpl`` at most one every
 three cycles, so when many entries expire together the last abort can follow its tick by about
@@ -542,14 +547,15 @@ After a core reset
 ~~~~~~~~~~~~~~~~~~
 
 The timer restarts with every core reset, and ``e_hreq_ready`` stays low until its third tick,
-which is when an entry taken in the first cycle out of reset would time out. The reset sets
+which is when an entry taken in the first cycle out of reset would time out. Like every tick, it
+comes one cycle later for each cycle in which ``w_in_ready`` is low after it first rose. The reset sets
 ``HOST_TIMEOUT`` to 0x003F, and the timer uses the register as it stands, so a write during the
 wait changes the wait by the rule above. Counting the first rising edge of ``clk`` at which
-``rst_n`` is high as edge 0, ``e_hreq_ready`` rises at edge 768 × (``HOST_TIMEOUT`` + 1) + 2
-and is low before it, so the first request can be taken at the next edge. With the reset value
-that is edge 49,154, a wait of 3 × 64 × 256 = 49,152 cycles (44.7 us) beyond the two cycles that
+``rst_n`` is high as edge 0, ``e_hreq_ready`` rises at edge 768 × (``HOST_TIMEOUT`` + 1) + 2,
+plus those cycles, and is low before it, so the first request can be taken at the next edge. With the reset value
+and ``w_in_ready`` high throughout, that is edge 49,154, a wait of 3 × 64 × 256 = 49,152 cycles (44.7 us) beyond the two cycles that
 ``e_hreq_ready`` needs without it. The same formula holds for a value written within the first
-256 cycles, so with 0 written at once ``e_hreq_ready`` rises at edge 770. A request offered
+256 cycles, so with 0 written at once (and ``w_in_ready`` high) ``e_hreq_ready`` rises at edge 770. A request offered
 earlier waits on ``e_hreq`` until then.
 
 The wait keeps a host tag from being reused while the answer to a request from before the reset
@@ -851,6 +857,11 @@ Where requests meet
    * - A host entry that times out while its request waits for ``w_out``
      - It does not age until the request has transferred, so the request is sent and times out
        two to three ticks later.
+   * - A device answer kept in front of ``w_in`` (``w_in_ready`` low) while its request's
+       timeout runs
+     - The timer stands still while ``w_in_ready`` is low, so the request does not age. An answer
+       sent within the timeout is looked up as its request's answer, or, when it is still buffered
+       at the abort, misses while the entry is held. It never answers a later request.
    * - Record write and APB read of ``LOG_DATA`` on one log
      - The write goes first, and the read returns the record as written.
    * - Software trigger and a triggering TLP
