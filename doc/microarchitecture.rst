@@ -191,6 +191,11 @@ Buffer and gate to tracker (``pwb_``, ``trk_``)
    * - ``trk_walk_busy``
      - 4
      - a walk of the port is pending or running
+   * - ``pwb_accept_ok``
+     - 1
+     - level, from flops: the buffer can take another TLP, which ``dpc_check`` registers as
+       ``w_in_ready``. The host table registers it the same way (``win_open``, high out of reset)
+       and its timer counts only cycles in which that copy is high
 
 Registers to the other units (``cfg_``, ``reg_``)
 -------------------------------------------------
