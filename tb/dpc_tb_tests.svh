@@ -1168,6 +1168,7 @@
     host_rec probe;
     tlp_list cpls;
     int steps = 0;
+    int waited = 0;
     longint window_end;
     bit ready_seen = 1'b0;
     reg_write(R_HOST_TIMEOUT, 32'h0000_0000);
@@ -1238,9 +1239,14 @@
     check_count++;
     if (probe.answer != 1) bench_fail("held on port 1: the request after the hold was not answered by its completion");
 
-    // port 0's requests time out
+    // port 0's requests time out up to three ticks after they were sent, which can be after drain
+    // has seen the streams quiet
     device_held.delete();
     for (int p = 0; p < 3; p++) device_mode[p] = DEVICE_ANSWER;
+    while (model.hosts_open() > 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
     drain();
     if (model.hosts_open() != 0) bench_fail("held on port 1: host requests left open");
     check_unexpected(1, "A's answer, buffered across its abort");
