@@ -10,9 +10,9 @@ reset and scan pins on the south edge.
 
 Ports and registers are specified in the interface specification. These notes give what chip
 integration must provide and what it can rely on. The layout, timing and test figures are those
-of release 1.1, from run ``release_1_1`` (``make views`` of commit 215f758 from an empty build in
-a clean clone), whose routed database wrote the views in ``views/``. The points that are still
-open for integration are listed at the end.
+of release 1.2, from run ``release_1_2`` (``make views`` of commit cc00181's RTL and flow from an
+empty build in a clean clone), whose routed database wrote the views in ``views/``. The points
+that are still open for integration are listed at the end.
 
 Outline and placement
 ---------------------
@@ -269,7 +269,7 @@ Timing models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views/waterbuck_dpc_slow.lib`` (SS, 0.63 V, 100 C) and ``views/waterbuck_dpc_fast.lib`` (FF,
-0.77 V, 0 C) are models of the routed block of ``release_1_1`` with its extracted parasitics. Both
+0.77 V, 0 C) are models of the routed block of ``release_1_2`` with its extracted parasitics. Both
 define the cell ``waterbuck_dpc``. They are meant to be used this way:
 
 - One corner per timing session. The slow model goes into the setup session and the fast model
@@ -278,19 +278,19 @@ define the cell ``waterbuck_dpc``. They are meant to be used this way:
   read alone.
 - The arcs count no driving cell. The models were written with the outside drivers of the
   constraints held back, so the chip's own drivers and nets are timed by the chip's analysis. The
-  input capacitance of each pin is in the model. Among the signal pins the largest at SS is
-  28.9 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. On the east
-  edge the largest at SS are on the completion tag bits ``e_cpl_hdr[79:72]`` (19.1 to 27.2 fF),
-  followed by up to 14.3 fF on ``e_cpl_data`` bits and 10.9 fF on ``e_req_ready``, and the fabric
-  agent's drivers must be sized for them.
+  input capacitance of each pin is in the model. Among the signal inputs the largest at SS is
+  20.1 fF on ``e_req_ready``. The completion tag bits ``e_cpl_hdr[79:72]`` take 7.4 to 19.3 fF,
+  ``e_cpl_eop`` and ``e_cpl_sop`` about 17 fF and the other east inputs up to 15.6 fF, while no
+  ``e_cpl_data`` bit takes more than 7.4 fF. The fabric agent's drivers must be sized for these
+  pins. No west input takes more than 4.8 fF (``w_out_ready`` 3.9 fF).
 - The block's clock tree is inside the model. Every arc is referenced to the ``clk`` or ``pclk``
   pin and includes the insertion delay from the pin to the register, with no source latency. The
   chip's analysis propagates its own tree up to the pin and must not add the block's insertion
-  again. The models record the tree as a clock path from the pin of 228.1 to 325.8 ps at SS and
-  170.2 to 245.8 ps at FF for ``clk``, and 66.0 to 91.2 ps at SS and 47.1 to 61.1 ps at FF for
+  again. The models record the tree as a clock path from the pin of 217.5 to 318.5 ps at SS and
+  163.2 to 253.1 ps at FF for ``clk``, and 65.3 to 85.8 ps at SS and 46.6 to 56.6 ps at FF for
   ``pclk``.
 
-The worst constraints and delays of the ``release_1_1`` models, with the outside loads of the
+The worst constraints and delays of the ``release_1_2`` models, with the outside loads of the
 budgets:
 
 .. list-table::
@@ -301,46 +301,46 @@ budgets:
      - FF (ps)
      - Worst pin
    * - setup of ``w_out_ready``
-     - 136.5
-     - 91.6
+     - 167.7
+     - 117.2
      -
    * - setup of the other ``w_*`` inputs
-     - 5.1
-     - -65.5
-     - ``w_in_data[210]``
+     - 13.2
+     - -72.8
+     - ``w_in_data[114]``
    * - setup of ``e_req_ready``
-     - 57.8
-     - 43.3
+     - 53.6
+     - 41.2
      -
    * - setup of the other ``e_*`` inputs
-     - 16.6
-     - -57.3
-     - ``e_cpl_hdr[42]``
+     - -23.9
+     - -73.7
+     - ``e_cpl_hdr[1]`` (SS), ``e_scpl_ready`` (FF)
    * - hold of a ``clk`` input
-     - 216.6
-     - 164.7
-     - ``e_cpl_data[76]``
+     - 207.0
+     - 164.1
+     - ``e_cpl_hdr[87]`` (SS), ``e_req_ready`` (FF)
    * - clock to a ``w_*`` output, 4 fF
-     - 355.6 to 586.4
-     - 244.3 to 373.0
-     - ``w_out_hdr[11]`` (SS), ``w_contain[0]`` (FF)
+     - 354.7 to 560.6
+     - 250.6 to 372.4
+     - ``w_contain[0]`` (SS), ``w_out_hdr[89]`` (FF)
    * - clock to an ``e_*`` output, 10 fF
-     - 378.2 to 599.4
-     - 254.9 to 416.3
-     - ``e_req_data[217]`` (SS), ``e_req_data[96]`` (FF)
+     - 368.3 to 584.4
+     - 249.5 to 408.5
+     - ``e_cpl_ready`` (SS), ``e_req_data[99]`` (FF)
    * - clock to a ``ras_*`` output, 10 fF
-     - 385.4 to 543.3
-     - 259.3 to 339.5
-     - ``ras_contained[0]``
+     - 384.6 to 537.7
+     - 268.8 to 343.6
+     - ``ras_contained[0]`` (SS), ``ras_contained[1]`` (FF)
    * - clock to an ``apb_*`` output, 10 fF
-     - 203.7 to 345.7
-     - 120.0 to 190.1
-     - ``apb_pslverr``
+     - 200.3 to 345.8
+     - 117.5 to 190.6
+     - ``apb_pready``
 
 Clock insertion that the neighbours must match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock summaries of ``release_1_1`` (``views/waterbuck_dpc_slow_clocks.txt`` and
+The clock summaries of ``release_1_2`` (``views/waterbuck_dpc_slow_clocks.txt`` and
 ``views/waterbuck_dpc_fast_clocks.txt``) give these arrivals after the clock pins, on extracted
 parasitics and midway between the early and the late arrival:
 
@@ -350,21 +350,21 @@ parasitics and midway between the early and the late arrival:
    * - Sinks
      - SS min, mean, max (ps)
      - FF min, mean, max (ps)
-   * - 12,054 ``clk`` flops
-     - 247.4, 268.4, 304.8
-     - 179.6, 197.0, 228.7
+   * - 12,055 ``clk`` flops
+     - 237.8, 261.8, 292.9
+     - 172.5, 197.7, 229.3
    * - 34 SRAM clock pins
-     - 247.8, 272.3, 302.5
-     - 180.7, 200.1, 232.0
+     - 239.8, 264.3, 284.4
+     - 180.4, 200.7, 218.6
    * - 78 ``pclk`` flops
-     - 106.5, 115.7, 123.1
-     - 63.7, 69.7, 74.3
+     - 102.0, 107.9, 113.9
+     - 62.0, 65.4, 69.1
 
 The flop mean is the insertion that the neighbours' trees must match. A neighbour whose port
-registers are clocked 268.4 ps after the block's ``clk`` pin at SS, or 197.0 ps at FF, sees exactly
+registers are clocked 261.8 ps after the block's ``clk`` pin at SS, or 197.7 ps at FF, sees exactly
 the budgets above.
 
-The windows below are worked out from the worst arcs of the ``release_1_1`` models, with the minimum
+The windows below are worked out from the worst arcs of the ``release_1_2`` models, with the minimum
 delays of 0 ps and the clock uncertainty (27 ps setup, 8 ps hold) counted once more on top of the
 models. For a neighbour's clock that arrives at its port registers L after the block's ``clk``
 pin, each kind of port path gives one bound:
@@ -376,7 +376,7 @@ pin, each kind of port path gives one bound:
 - setup at the neighbour: L is at least the longest clock to output plus the output budget and
   27 ps, less 909 ps
 
-For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 136.5 - 27 = 385.5 ps. The scan
+For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 167.7 - 27 = 354.3 ps. The scan
 ports carry nothing in the functional mode, so they are left out. Taking the tightest bound at each
 end over every other ``clk`` port, the neighbour's clock may arrive within these windows, measured
 from the block's ``clk`` pin:
@@ -390,23 +390,23 @@ from the block's ``clk`` pin:
      - Latest (ps)
      - Set by
    * - SS
-     - 224.6
-     - hold of ``e_cpl_data[76]``
-     - 347.6
-     - hold at the neighbour, from ``w_out_data[202]``
+     - 215.0
+     - hold of ``e_cpl_hdr[87]``
+     - 346.7
+     - hold at the neighbour, from ``w_out_data[14]``
    * - FF
-     - 172.7
-     - hold of ``e_cpl_data[76]``
-     - 236.3
-     - hold at the neighbour, from ``w_out_data[202]``
+     - 172.1
+     - hold of ``e_req_ready``
+     - 241.5
+     - hold at the neighbour, from ``e_req_data[268]``
 
-The SS mean of 268.4 ps lies 43.8 ps inside the early end of its window and 79.2 ps inside the
-late end. The FF mean of 197.0 ps lies 24.3 ps inside the early end and 39.3 ps inside the late
+The SS mean of 261.8 ps lies 46.8 ps inside the early end of its window and 84.9 ps inside the
+late end. The FF mean of 197.7 ps lies 25.6 ps inside the early end and 43.8 ps inside the late
 end, so the FF window is the narrower one to meet, and its early end is the tightest bound. The
 early end is much nearer the mean than in release 1.0, whose models left 66.5 ps at SS and
-31.6 ps at FF, because the hold constraints of the completion inputs grew by more than the flop
-mean did. A neighbour that is faster than the window at FF must add delay on its side of the
-inputs.
+31.6 ps at FF, because the largest hold constraints, now on east inputs, grew by more than the
+flop mean did. Release 1.1's models left 43.8 ps and 24.3 ps. A neighbour that is faster than
+the window at FF must add delay on its side of the inputs.
 
 Resets
 ------
@@ -619,7 +619,7 @@ Test
 
 Scan is full scan with 16 chains. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``, so no
 chain crosses a clock domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAM
-macros are not on the chains. The scan chain table of ``release_1_1`` (``make views``) gives the
+macros are not on the chains. The scan chain table of ``release_1_2`` (``make views``) gives the
 chains as stitched:
 
 .. list-table::
@@ -629,11 +629,11 @@ chains as stitched:
      - Clock
      - Flops per chain
      - Pattern at ``scan_out``
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 3, 6, 9, 12
      - ``clk``
      - 803
      - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``clk``
      - 804
      - as loaded
@@ -643,14 +643,14 @@ chains as stitched:
      - as loaded
 
 The scan flops have an inverted output only, so each flop inverts the stream once and a chain of
-odd length delivers its pattern inverted at ``scan_out``. The chains hold all 12,132 flops of the
+odd length delivers its pattern inverted at ``scan_out``. The chains hold all 12,133 flops of the
 block.
 
 In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` is the only test
 pin: it selects the scan input of every flop and also opens every clock gate, and it must be low
 in functional operation. The block has no separate test-mode pin, and the resets need no test
 control, because the reset synchronizers are ordinary scan flops and every reset is synchronous.
-A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_1`` the scan shift
+A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_2`` the scan shift
 simulation (``make scan_test``) passed a flush and a load through every chain on the final
 netlist, 32 of 32 with no errors. Capture with test patterns was neither generated nor timed
 beyond the functional mode.
