@@ -87,3 +87,5 @@ release_1_1,"215f758, make views in a clean clone, 8 threads",flow to views (thr
 release_1_1_full,"a175e47 on the build of release_1_1, signoff run --record",sign-off waterbuck_dpc_eco1,0.831,,0.948,,0 (routing); drc pass,10499,"SIGNOFF PASS: 29 passed; 8861 s; mutants 27 of 30 (3 survivors), control 20 of 20; scan 32/32, measure passes"
 ci_a175e47,"a175e47, .ci/run in a clean clone, empty environment",CI,,,,,,,"passed in 4106 s"
 release_1_1_release,"bb6b1bb on the build of release_1_1, signoff run --release",release bars waterbuck_dpc_eco1,0.831,,0.948,,0 (routing); drc pass,10499,"SIGNOFF PASS: 30 passed, record 21 of 21; 18:33-20:58"
+release_1_2,"cc00181 (rtl and flow), make views in a clean clone, 8 threads",flow to views (threshold-voltage ECO last),1.9,0.0,4.1,0,0 markers,10491,"new run from the RTL with the host-timer change; detailed route 7949 s at 34.7 GB; flow report at SS and FF; make measure and make scan_test pass (clk insertion 318.9 ps, skew 63.4 ps, hold buffers 5.02%, SLVT 11.1%, scan 32/32)"
+function_fb1fc35,"fb1fc35, signoff run -j 4 --only lock,design,bench,coverage,mutants",sign-off function checks waterbuck_dpc_eco1,,,,,,,"SIGNOFF FAIL: bench 15 of 16 (test=host, group held on port 1: open requests checked before their timeouts); coverage and mutants not run; bench fixed in 6ec0a13"

@@ -9,17 +9,15 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 
 <img src="doc/layout.png" width="260" alt="routed block: macros grey, flops blue, logic green, buffers orange, clock gates red">
 
-The picture is the routed database of release 1.1's run `release_1_1` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
+The picture is the routed database of release 1.2's run `release_1_2` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.1 signed off.** Release 1.1 (the host-table change and three mends) was laid
-out as a new run from the RTL, `release_1_1`: `make views` of commit 215f758 from an empty build
-in a clean clone. Its full sign-off, `signoff run signoff/waterbuck_dpc_eco1.toml --record` at
-commit a175e47 on that build (whose flow inputs are those of 215f758), gives SIGNOFF PASS: 29
-checks passed, and frozen, antenna, levels, faults and record had nothing to judge
-(`runs/release_1_1.rst`). `make scan_test` and `make measure` pass on the same build. The
-release run of bb6b1bb gives SIGNOFF PASS as well (Release 1.1 below). Three mutants survive the bench (listed under
-open), and setup and hold are met by under 1 ps. Release 1.0 stays signed off at 0060488.
+**Status: release 1.2 laid out, its release run not finished; release 1.1 signed off.** Release 1.2 (the host timer stands still while the block refuses `w_in`)
+was laid out as a new run from the RTL, `release_1_2`: `make views` of the RTL and flow of commit
+cc00181 from an empty build in a clean clone. Its release run, `signoff run
+signoff/waterbuck_dpc_eco1.toml --release` at commit 6ec0a13 on that build, had not finished
+when this was written (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build. In the flow's
+report setup is met by 1.9 ps at SS and hold by 4.1 ps at FF. Release 1.1 stays signed off at bb6b1bb and release 1.0 at 0060488.
 
 ## Targets and results
 
@@ -96,11 +94,33 @@ commit a4728fc, whose `rtl/` is release 1.0's and whose Makefile includes `eco/e
 The run `release_1_1` took 3 hours 8 minutes on 8 threads (detailed routing 7,681 s at 34.4 GB)
 and ended with setup +0.6 ps at SS and hold +0.8 ps at FF in the flow's report, after the
 threshold-voltage ECO. Its full sign-off (8,861 s, recorded in `runs/signoff.csv` by commit
-bb6b1bb) gives SIGNOFF PASS with setup +0.83 ps and hold +0.95 ps. The hand-off views in
-`views/` are this run's. The release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release`
+bb6b1bb) gives SIGNOFF PASS with setup +0.83 ps and hold +0.95 ps. The release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release`
 on the same build at commit bb6b1bb, ran from 18:33 to 20:58 and gives SIGNOFF PASS: 30 checks
 passed, among them `record` (21 of 21 figures within the record tolerance of `runs/signoff.csv`),
 and nothing open.
+
+## Release 1.2
+
+Release 1.2 mends one fault of release 1.1, with a bench case that fails on release 1.1's RTL
+(`runs/release_1_2.rst`). The host timer now counts only the cycles in which the block takes
+`w_in` (`w_in_ready` high, and the first cycle after a core reset). While the buffer refuses
+`w_in`, a device answer sent in time can wait in front of `w_in` behind the device's own posted
+writes. Its request used to age meanwhile, time out and let its entry go at once, and after two
+more frees of the entry the late answer left `e_req` as the answer to another request. Now the
+request does not age while it waits, and the `e_hreq_ready` edge after a core reset moves by the
+cycles in which `w_in_ready` is low.
+
+Release 1.2 is laid out as a new run from the RTL with the flow unchanged, for the same reasons
+as release 1.1: the change adds a flop and moves the timer's enable inside the packed tracker
+area, and the ECO tools of `eco/eco1/` did not route cleanly. The run `release_1_2` took 3 hours
+17 minutes on 8 threads (detailed routing 7,949 s at 34.7 GB) and ended with setup +1.9 ps at SS
+and hold +4.1 ps at FF in the flow's report, after the threshold-voltage ECO. The hand-off views
+in `views/` are this run's, and the LEF abstract and the bump feed points came out unchanged.
+`make scan_test` (32 of 32) and `make measure` pass on the same build: clk insertion at most
+318.9 ps, flop skew 63.4 ps, hold buffers 5.02% of cell area, SLVT 11.1% of cells, utilization
+54.4%. Sign-off's function checks on the mended RTL found a race in one bench group (a check made
+before the host timeouts that it depends on), now mended (`runs/release_1_2.rst`); the release run on the fixed bench was under way when this was
+written. The targets table below is release 1.1's until that run is done.
 
 ## RTL freeze
 
@@ -133,45 +153,47 @@ merging and a read-port copy of a kept register hid RTL registers from sign-off'
 Closed:
 
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
-- full-size RTL of release 1.1 with all 19 macros, the seven changes since the freeze and the
-  host-table change with its three mends; a bench whose twelve runs pass from every start on the
-  RTL and on both netlists (sign-off `gatesim`, 24 of 24), 99.28% line and 98.98% branch
-  coverage;
+- full-size RTL of release 1.2 with all 19 macros, the seven changes since the freeze, the
+  host-table change with its three mends and the host timer that stands still while `w_in` is
+  refused; a bench whose twelve runs passed from every start on release 1.1's RTL and on both netlists
+  (sign-off `gatesim`, 24 of 24), 99.28% line and 98.98% branch coverage;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
   a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database, fill and GDS;
-- release 1.1: every target above in run `release_1_1`, its full sign-off and its release run,
-  SIGNOFF PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
+- release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
+  PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
   the resolved SDC of both modes; integration notes in `doc/integration.rst`.
 
 Open:
 
-- three mutants survive release 1.1's bench in sign-off's `mutants` check (27 of 30 caught, above
-  its limit): the host walk's wait for the port's unblocked TLPs (`rtl/dpc_pwb_gate.v:184`,
-  stuck at 1), one bit of the free list's upward search (`rtl/dpc_trk_free_list.v:57`) and the
-  port bit of entry 50 in the let-go of held entries (`rtl/dpc_trk_host_table.v:92`). The
-  second, as drawn, sits on entry 8's comparator, where it changes no output (all 64 values of
-  `cand_index` give the same result), so no test can catch it. Bench cases that catch the other
-  two on hand-mutated RTL copies are on branch `bench-mutants` (`runs/mutant_tests_1_1.rst`
-  there); sign-off's bench, coverage and mutant checks have not run on them, so they are not on
-  the main line;
-- setup and hold are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF), so any change to the
-  RTL or the flow needs a new run and may need another ECO round (`runs/release_1_1.rst`);
-- the fast timing model puts the hold bound of `e_req_ready` 24.7 ps before the FF flop mean,
-  while sign-off's worst FF hold path starts at that pin with +0.95 ps at 0 ps input delay; the
+- release 1.2's release run (`signoff run signoff/waterbuck_dpc_eco1.toml --release` on the build of
+  `release_1_2`) had not finished, so release 1.2 is laid out but not yet signed off, and sign-off's
+  bench, coverage, mutant and gate-level checks have not yet passed on its RTL and bench;
+- three mutants survived release 1.1's bench (27 of 30 caught): 12, 18 and 31 of
+  `runs/mutant_tests_1_1.rst`. Mutant 18, as drawn, changes no output. The bench now has cases
+  that catch 12 and 31 on hand-mutated copies (`runs/mutant_tests_1_1.rst`), and sign-off's mutant
+  check has not yet run on them;
+- setup and hold of release 1.1 are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF);
+- release 1.1's fast timing model put the hold bound of `e_req_ready` 24.7 ps before the FF flop
+  mean, while its sign-off's worst FF hold path started at that pin with +0.95 ps at 0 ps input
+  delay (release 1.2's model puts it 25.6 ps before the mean); the
   difference is not explained, so the FF early end of the neighbours' window in
   `doc/integration.rst` should not be relied on for that pin until it is;
 - weaknesses that the interface specification states as the block's behaviour, found by
   simulation and reading: a completion for an earlier use of a host entry (beyond its Byte Count,
   or sent after its request's abort) can match once the entry has been freed twice more, after
   128 requests with every other entry free and after as few as two with 63 entries held; a
-  request waiting for a stalled `w_out` does not time out, so the host's own timeout must cover
-  the stall; while `e_req_ready` is low every abort can hold its entry, so `e_hreq_ready` can
-  stay low for every port until `e_req` moves; a duplicate of a completion that is not its
+  request waiting for a stalled `w_out` does not time out, and the host timer stands still
+  while the block refuses `w_in`, so the host's own timeout must cover both stalls; while
+  `e_req_ready` is low every abort can hold its entry, so `e_hreq_ready` can stay low for every
+  port until `e_req` moves; an entry that the host walk aborts at a containment is not timed, so
+  a device answer that the block still keeps in front of `w_in` when the port is released can
+  match a later request of the port once that entry has been freed twice more (found by reading
+  the RTL, with no bench case; with `e_req` stalled that takes host walks of other ports); a duplicate of a completion that is not its
   request's last is forwarded, since the block does not count bytes; a software trigger of a
   contained port while its release waits is ignored; adjacent RAS pulses merge, so the RAS
   controller must count cycles;
@@ -200,8 +222,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what is mi
 `signoff run signoff/waterbuck_dpc_eco1.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation, the APB answer check (`make apb_answer`) and the flow through
 placement (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`)
-and `signoff run --early` on the placed database. The last CI run on record, of a175e47, passed
-in 4,106 s.
+and `signoff run --early` on the placed database. The last CI run on record, of bf882aa, passed
+in 4,291 s.
 
 | target | what it does |
 |---|---|
@@ -218,9 +240,10 @@ in 4,106 s.
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
 
-Release 1.1's run `release_1_1` took 3 hours 8 minutes on 8 flow threads for `make views`
-(detailed routing 7,681 s at 34.4 GB), and its full sign-off 8,861 s (the bench reported after 4,294 s and the gate-level
-simulations after 7,654 s). A full `make signoff` took 5 hours
+Release 1.2's run `release_1_2` took 3 hours 17 minutes on 8 flow threads for `make views`
+(detailed routing 7,949 s at 34.7 GB), and its release run had not finished. Release 1.1's full
+sign-off took 8,861 s (the bench reported after 4,294 s and the gate-level simulations after
+7,654 s). A full `make signoff` took 5 hours
 20 minutes in release 1.0's closing run `closing3`. Detailed routing leaves no memory for another
 large job beside it, and two full sign-off runs side by side do not fit in 48 GB. `make release`
 on a built design takes about as long as the sign-off part. Every stage of the flow up to
@@ -238,7 +261,7 @@ placement reruns when the content of its inputs changes, not their dates.
 | `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | floorplan check, clock and cell-share measurements, bump feed points, layout picture |
-| `signoff/` | the locked limits, the sign-off configurations of releases 1.0 and 1.1, the bump feed points and the pending list |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of releases 1.1 and 1.2, the bump feed points and the pending list |
 | `eco/eco1/` | the host-table ECO on release 1.0's database (patches and scripts, run at a4728fc, outside the build and CI) |
 | `views/` | the hand-off views of the routed block |
 | `runs/` | the run table, sign-off figures and a record of each run that decided something |
