@@ -154,3 +154,33 @@ the mended RTL, and passed with the bench's default seed on both, which is why t
 passed before. The group now waits up to 4,000 cycles for the requests to end before it checks
 (commit 6ec0a13). A release run started at 587a2fb was stopped after 80 minutes, since its bench
 had the same fault.
+
+The release run, ``signoff run signoff/waterbuck_dpc_eco1.toml -j 14 --release --out
+build/signoff/release`` at commit 6ec0a13 on the build of ``release_1_2``, started at 03:41. By
+05:48 these checks had reported, all passing:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 782 s
+   PASS  equiv        6 of 6 items passed, 4765 s
+   PASS  grid         7 of 7 items passed, 4787 s
+   PASS  placement    4 of 4 items passed, 4879 s
+   PASS  bench        16 of 16 items passed, 5122 s
+   PASS  rtl          7 of 7 items passed, 5335 s
+   PASS  electrical   13 of 13 items passed, 5358 s
+   PASS  slack        36 of 36 items passed, 5361 s
+   PASS  power        4 of 4 items passed, 5524 s
+   PASS  coverage     3 of 3 items passed, 5528 s
+   PASS  ir           2 of 2 items passed, 6219 s
+   PASS  drc          3 of 3 items passed, 6879 s
+   PASS  clocks       16 of 16 items passed, 7270 s
+   PASS  routing      6 of 6 items passed, 7372 s
+   PASS  mutants      2 of 2 items passed, 7533 s
+
+with lock, rebuilt, size, structure, crossings, design, corners, parasitics, macros, exceptions,
+constrained and sdc passing as well (27 checks). From its reports: setup +1.9 ps at SS
+(``u_tracker.u_look.q[28]`` to ``u_tracker.result_free``), hold +4.1 ps at FF
+(``u_check.evt_hdr[79]`` to ``u_check.s2_hdr[78]``), TT +92.8 ps and +15.7 ps; static drop VDD
+8.17 mV and VSS 9.35 mV; mutants 29 of 30 caught (2 more proved equivalent, 1 set aside), 12 and
+31 caught by ``test=host`` and 18 surviving, control 20 of 20. ``gatesim``, ``goals`` and
+``record`` had not reported.

@@ -12,11 +12,12 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of release 1.2's run `release_1_2` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.2 laid out, its release run not finished; release 1.1 signed off.** Release 1.2 (the host timer stands still while the block refuses `w_in`)
+**Status: release 1.2 laid out, its release run not finished (27 checks passed, gate-level simulation still running); release 1.1 signed off.** Release 1.2 (the host timer stands still while the block refuses `w_in`)
 was laid out as a new run from the RTL, `release_1_2`: `make views` of the RTL and flow of commit
 cc00181 from an empty build in a clean clone. Its release run, `signoff run
-signoff/waterbuck_dpc_eco1.toml --release` at commit 6ec0a13 on that build, had not finished
-when this was written (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build. In the flow's
+signoff/waterbuck_dpc_eco1.toml --release` at commit 6ec0a13 on that build (started 03:41), had
+passed 27 checks and failed none when this was written, with `gatesim`, `goals` and `record` still
+to come (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build. In the flow's
 report setup is met by 1.9 ps at SS and hold by 4.1 ps at FF. Release 1.1 stays signed off at bb6b1bb and release 1.0 at 0060488.
 
 ## Targets and results
@@ -119,8 +120,14 @@ in `views/` are this run's, and the LEF abstract and the bump feed points came o
 `make scan_test` (32 of 32) and `make measure` pass on the same build: clk insertion at most
 318.9 ps, flop skew 63.4 ps, hold buffers 5.02% of cell area, SLVT 11.1% of cells, utilization
 54.4%. Sign-off's function checks on the mended RTL found a race in one bench group (a check made
-before the host timeouts that it depends on), now mended (`runs/release_1_2.rst`); the release run on the fixed bench was under way when this was
-written. The targets table below is release 1.1's until that run is done.
+before the host timeouts that it depends on), now mended (`runs/release_1_2.rst`). The release
+run on the fixed bench had passed these checks when this was written: `bench` 16 of 16, `slack`
+36 of 36 (setup +1.9 ps at SS from `u_tracker.u_look.q[28]` to `u_tracker.result_free`, hold
++4.1 ps at FF from `u_check.evt_hdr[79]` to `u_check.s2_hdr[78]`), `mutants` (29 of 30 caught,
+mutants 12 and 31 among them; 18 survives, 20 of 20 in control), `ir` (VDD 8.17 mV, VSS
+9.35 mV), `drc`, `lvs`, `routing`, `clocks`, `electrical`, `coverage` and `power`, among
+others. `gatesim`, `goals` and `record` had not yet reported. The targets table below is
+release 1.1's until that run is done.
 
 ## RTL freeze
 
@@ -171,12 +178,11 @@ Closed:
 Open:
 
 - release 1.2's release run (`signoff run signoff/waterbuck_dpc_eco1.toml --release` on the build of
-  `release_1_2`) had not finished, so release 1.2 is laid out but not yet signed off, and sign-off's
-  bench, coverage, mutant and gate-level checks have not yet passed on its RTL and bench;
-- three mutants survived release 1.1's bench (27 of 30 caught): 12, 18 and 31 of
-  `runs/mutant_tests_1_1.rst`. Mutant 18, as drawn, changes no output. The bench now has cases
-  that catch 12 and 31 on hand-mutated copies (`runs/mutant_tests_1_1.rst`), and sign-off's mutant
-  check has not yet run on them;
+  `release_1_2`) had not finished, so release 1.2 is laid out but not yet signed off; its
+  gate-level simulations had not reported;
+- mutant 18 of `runs/mutant_tests_1_1.rst` (`rtl/dpc_trk_free_list.v:57`) survives release 1.2's
+  bench in sign-off's `mutants` check (29 of 30 caught). As drawn it sits on entry 8's comparator,
+  where it changes no output, so no test can catch it;
 - setup and hold of release 1.1 are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF);
 - release 1.1's fast timing model put the hold bound of `e_req_ready` 24.7 ps before the FF flop
   mean, while its sign-off's worst FF hold path started at that pin with +0.95 ps at 0 ps input
