@@ -586,9 +586,9 @@ Drop and its share of the limit
 
 The specification allows a static drop of 2% of the SS supply on each rail, 12.6 mV at 0.63 V,
 and since the drops of the levels add, the limit has to be shared between the block and the chip
-above its bump points. Release 1.1's sign-off drop analysis (run ``release_1_1``), with ideal
-supplies at the feed points and the block's power at TT with the workload's activity (172.3 mW),
-gave:
+above its bump points. Release 1.2's sign-off drop analysis (run ``release_1_2``), with ideal
+supplies at the feed points and the block's power at TT with the workload's activity
+(172.2 mW), gave:
 
 .. list-table::
    :header-rows: 1
@@ -599,15 +599,15 @@ gave:
      - Share of the 12.6 mV limit used by the block
      - Left for the levels above the bump points
    * - ``VDD``
-     - 8.16 mV, 1.30% of 0.63 V
+     - 8.17 mV, 1.30% of 0.63 V
      - buffer data SRAM 5, at (82.2, 123.3) um
      - 65%
      - 4.4 mV, 0.70%
    * - ``VSS``
-     - 9.28 mV, 1.47% of 0.63 V
+     - 9.35 mV, 1.48% of 0.63 V
      - buffer data SRAM 1, at (53.4, 122.9) um
      - 74%
-     - 3.3 mV, 0.53%
+     - 3.3 mV, 0.52%
 
 The power figure rests on the kit's typical-only SRAM Liberty, which gives most of it, so it and
 the drop are estimates. It is well above the plan's 65 to 75 mW, and eight instances draw about
@@ -784,16 +784,16 @@ depends on it is an estimate.
 Open points
 -----------
 
-- Release 1.1 is signed off by the full sign-off of ``signoff/waterbuck_dpc_eco1.toml`` on the
-  build of ``release_1_1`` (SIGNOFF PASS with 29 checks, setup +0.83 ps at SS, hold +0.95 ps at
-  FF, every port register within 32.2 ps of the mean, scan shift 32 of 32).
-- Setup at SS inside the block is met by only 0.83 ps. The port budgets are the specification's
+- Release 1.2 is not yet signed off. Its release run on the build of ``release_1_2`` passed 29
+  checks (setup +1.9 ps at SS, hold +4.1 ps at FF, scan shift 32 of 32 in ``make scan_test``)
+  and failed only the comparison of one figure with the sign-off record of release 1.1.
+- Setup at SS inside the block is met by only 1.9 ps. The port budgets are the specification's
   and were met with their full values, but any rebuild of the block needs its own sign-off.
-- Hold at FF is met by only 0.95 ps. Its worst path runs from the ``e_req_ready`` pin to the
-  read enable of buffer data SRAM 7 and is timed with the port's minimum input delay of 0 ps from
-  the flop mean, so on that pin the fabric agent's own clock-to-output delay is nearly all of the
-  hold margin. The fast model is more lenient on this pin, whose hold bound in the window above
-  lies 24.7 ps before the FF mean, and the difference has not been explained.
+- Hold at FF is met by 4.1 ps, on a path inside the block (``u_check.evt_hdr[79]`` to
+  ``u_check.s2_hdr[78]``). In release 1.1 the worst FF hold path started at the ``e_req_ready``
+  pin, with +0.95 ps at 0 ps input delay, while that release's fast model put the pin's hold
+  bound 24.7 ps before the FF mean. The difference was not explained. In release 1.2 the same
+  bound sets the FF early end of the window above, 25.6 ps before the mean.
 - A mirrored placement (MY) was not built or checked, and the abstract does not allow it.
 - How the bumps, the package and the chip supply share the remaining drop is not analysed here.
 - Capture with test patterns and an ATPG coverage figure do not exist.

@@ -184,3 +184,19 @@ constrained and sdc passing as well (27 checks). From its reports: setup +1.9 ps
 8.17 mV and VSS 9.35 mV; mutants 29 of 30 caught (2 more proved equivalent, 1 set aside), 12 and
 31 caught by ``test=host`` and 18 surviving, control 20 of 20. ``gatesim``, ``goals`` and
 ``record`` had not reported.
+
+The run ended at 06:19 (9,492 s) with SIGNOFF FAIL: 29 checks passed, among them ``gatesim`` (24
+of 24), and ``record`` failed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 9492 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 852, recorded as 868 (within 0.02)
+   SIGNOFF FAIL waterbuck_dpc_eco1 (not signed off): 29 passed; failed: record
+
+``runs/signoff.csv`` holds release 1.1's full sign-off, and the new RTL and layout time 16 fewer
+endpoints under the exceptions. The figure has to be renewed with ``--record`` on the exceptions
+check and committed before a release run can pass. Power at TT on the workload run is
+172.2 mW.

@@ -12,45 +12,49 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of release 1.2's run `release_1_2` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.2 laid out, its release run not finished (27 checks passed, gate-level simulation still running); release 1.1 signed off.** Release 1.2 (the host timer stands still while the block refuses `w_in`)
+**Status: release 1.2 laid out and not yet signed off (release run: 29 checks passed, `record` failed on one figure); release 1.1 signed off.** Release 1.2 (the host timer stands still while the block refuses `w_in`)
 was laid out as a new run from the RTL, `release_1_2`: `make views` of the RTL and flow of commit
 cc00181 from an empty build in a clean clone. Its release run, `signoff run
-signoff/waterbuck_dpc_eco1.toml --release` at commit 6ec0a13 on that build (started 03:41), had
-passed 27 checks and failed none when this was written, with `gatesim`, `goals` and `record` still
-to come (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build. In the flow's
+signoff/waterbuck_dpc_eco1.toml --release` at commit 6ec0a13 on that build (03:41 to 06:19,
+9,492 s), gives SIGNOFF FAIL: 29 checks passed, among them `gatesim` (24 of 24), and `record`
+failed with 20 of 21 figures within the record tolerance of release 1.1's full sign-off in
+`runs/signoff.csv`. The one outside it is `excepted_endpoints`, 852 against 868 recorded, which
+the change moved. Renewing the record takes a `--record` run of the exceptions check, and then a
+new release run (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build. In the flow's
 report setup is met by 1.9 ps at SS and hold by 4.1 ps at FF. Release 1.1 stays signed off at bb6b1bb and release 1.0 at 0060488.
 
 ## Targets and results
 
-Release 1.1's figures come from run `release_1_1` (`make views` of 215f758 in a clean clone) and
-its full sign-off (`signoff run --record` at a175e47 on that build, with `make measure` and
-`make scan_test`); release 1.0's come from the closing run `closing3` of commit 283c429. Times are
+Release 1.2's figures come from run `release_1_2` (`make views` of the RTL and flow of cc00181 in
+a clean clone) and its release run (`signoff run --release` at 6ec0a13 on that build, with
+`make measure` and `make scan_test`); release 1.1's come from run `release_1_1` and its full
+sign-off (`signoff run --record` at a175e47). Release 1.0's figures are in `runs/closing_run.rst`. Times are
 at SS or FF with extracted parasitics and 5% OCV.
 
-| target | limit | release 1.1 (`release_1_1`) | release 1.0 (`closing3`) |
+| target | limit | release 1.2 (`release_1_2`) | release 1.1 (`release_1_1`) |
 |---|---|---|---|
-| setup, `func` and `shift`, SS | 0 | +0.8 ps (`u_pwb.u_desc.head[14]` to `u_tracker.u_host.u_gen.q[50]`) and +151.4 ps | +0.3 ps (`u_log.read_word[1]` to `log_rd_data[8]`) and +146.8 ps |
-| hold, `func` and `shift`, FF | 0 | +0.9 ps in both (`e_req_ready` to the read enable of `u_pwb.g_data_sram[7]`) | +5.4 ps in both |
-| setup and hold, `func`, TT | 0 | +104.4 ps and +10.9 ps | +125.5 ps and +11.9 ps |
-| insertion delay at every flop, SS | 350 ps | 329.7 ps (`u_tracker.u_host.u_age.q[51]`), mean 289.8 ps | 308.4 ps (`u_tracker.g_cpl_result[0]`), mean 269.5 ps |
-| insertion delay at every SRAM clock pin, SS | 350 ps | 324.1 ps (265.8 ps at the earliest) | 302.9 ps (224.2 ps at the earliest) |
-| flop skew, SS | 80 ps | 63.1 ps | 74.1 ps (sign-off `clocks`: 65.4 ps) |
-| port registers about the mean (sign-off `clocks`) | 45.45 ps | 32.2 ps at SS, 30.1 ps at TT, 29.2 ps at FF (5,262 registers, none over) | 35.4 ps at SS, 33.8 ps at TT, 33.7 ps at FF (5,259 registers, none over) |
-| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 47.5 ps | 46.9 ps |
-| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 24.0 ps ahead (`u_log.g_port[3]`) to 34.3 ps behind (`u_pwb.g_data_sram[2]` read clock); every SRAM path meets in sign-off's `slack` | 45.3 ps ahead (`u_tracker.u_host`) to 33.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets (worst +7.6 ps setup out of a macro and +31.2 ps into one at SS, +9.4 ps hold into one at FF) |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13) | met (13 of 13) |
-| hold buffers | under 10% of cell area | 4.45% (6,412 buffers) | 5.28% (7,475 buffers) |
-| SLVT | at most 35% of cells | 11.6% (8,320 of 71,923 cells) | 11.6% (8,237 of 70,978 cells) |
-| static IR drop, bump feed points, share of the SS supply (0.63 V) | 2% per rail (12.6 mV) | VDD 8.16 mV (1.30%), VSS 9.28 mV (1.47%) | VDD 8.2 mV (1.30%), VSS 9.34 mV (1.48%) |
-| power at TT, workload run | plan estimate 65 to 75 mW | 172.3 mW by Liberty, 143.2 mW of it in the macros (their single-corner Liberty and the stated SRAM loads, an estimate); the cells take 29.2 mW | 172.1 mW, 142.6 mW of it in the macros; the cells take 29.5 mW |
+| setup, `func` and `shift`, SS | 0 | +1.9 ps (`u_tracker.u_look.q[28]` to `u_tracker.result_free`) and +132.3 ps | +0.8 ps (`u_pwb.u_desc.head[14]` to `u_tracker.u_host.u_gen.q[50]`) and +151.4 ps |
+| hold, `func` and `shift`, FF | 0 | +4.1 ps and +4.1 ps (`u_check.evt_hdr[79]` to `u_check.s2_hdr[78]`) | +0.9 ps in both (`e_req_ready` to the read enable of `u_pwb.g_data_sram[7]`) |
+| setup and hold, `func`, TT | 0 | +92.8 ps and +15.7 ps | +104.4 ps and +10.9 ps |
+| insertion delay at every flop, SS | 350 ps | 318.9 ps (`u_check.chk_beat_data[9]`), mean 284.1 ps | 329.7 ps (`u_tracker.u_host.u_age.q[51]`), mean 289.8 ps |
+| insertion delay at every SRAM clock pin, SS | 350 ps | 306.5 ps (258.3 ps at the earliest) | 324.1 ps (265.8 ps at the earliest) |
+| flop skew, SS | 80 ps | 63.4 ps | 63.1 ps |
+| port registers about the mean (sign-off `clocks`) | 45.45 ps | 31.1 ps at SS, 30.9 ps at TT, 31.6 ps at FF (5,261 registers, none over) | 32.2 ps at SS, 30.1 ps at TT, 29.2 ps at FF (5,262 registers, none over) |
+| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 40.1 ps | 47.5 ps |
+| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 25.8 ps ahead (`u_log.g_port[3]`) to 22.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets in sign-off's `slack` | 24.0 ps ahead (`u_log.g_port[3]`) to 34.3 ps behind (`u_pwb.g_data_sram[2]` read clock); every SRAM path meets in sign-off's `slack` |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13) | met in every mode and corner (sign-off `electrical`, 13 of 13) |
+| hold buffers | under 10% of cell area | 5.02% (7,218 buffers) | 4.45% (6,412 buffers) |
+| SLVT | at most 35% of cells | 11.1% (8,005 of 72,281 cells) | 11.6% (8,320 of 71,923 cells) |
+| static IR drop, bump feed points, share of the SS supply (0.63 V) | 2% per rail (12.6 mV) | VDD 8.17 mV (1.30%), VSS 9.35 mV (1.48%) | VDD 8.16 mV (1.30%), VSS 9.28 mV (1.47%) |
+| power at TT, workload run | plan estimate 65 to 75 mW | 172.2 mW by Liberty, 142.6 mW of it in the macros; the cells take 29.6 mW | 172.3 mW by Liberty, 143.2 mW of it in the macros (their single-corner Liberty and the stated SRAM loads, an estimate); the cells take 29.2 mW |
 | inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | 1000 and 1000 |
 | 256-byte writes per 1000 cycles | at least 250 | 250 | 250 |
 | clean posted-write latency | at most 10 cycles | 8 | 8 |
-| synthesized cells | planned 50,000 (estimate) | 57,476 with 19 macros (flow), 12,132 clocked flops | 55,382 with 19 macros, 11,921 registers |
-| outline | 3:2, taller than wide, fixed at RTL freeze | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 54.4% of the core routed | the same outline; 53.9% of the core routed |
-| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | 32 of 32 |
-| coverage of the RTL | 90% of lines and branches | 99.28% of lines, 98.98% of branches | 99.25% of lines, 98.95% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 with 3 survivors (listed under open), 20 of 20 in control | all caught, all in control |
+| synthesized cells | planned 50,000 (estimate) | 57,134 with 19 macros (flow), 12,133 clocked flops | 57,476 with 19 macros (flow), 12,132 clocked flops |
+| outline | 3:2, taller than wide, fixed at RTL freeze | the same outline; 54.4% of the core routed | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 54.4% of the core routed |
+| scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | 32 of 32 (flush and load of every chain) |
+| coverage of the RTL | 90% of lines and branches | 99.28% of lines, 98.98% of branches | 99.28% of lines, 98.98% of branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | 27 of 30 with 3 survivors (listed under open), 20 of 20 in control |
 | DRC, LVS | no class beyond a stock block's | passed | passed |
 
 The SRAM views are single-corner, so every figure that depends on SRAM timing or power is an
@@ -121,13 +125,11 @@ in `views/` are this run's, and the LEF abstract and the bump feed points came o
 318.9 ps, flop skew 63.4 ps, hold buffers 5.02% of cell area, SLVT 11.1% of cells, utilization
 54.4%. Sign-off's function checks on the mended RTL found a race in one bench group (a check made
 before the host timeouts that it depends on), now mended (`runs/release_1_2.rst`). The release
-run on the fixed bench had passed these checks when this was written: `bench` 16 of 16, `slack`
-36 of 36 (setup +1.9 ps at SS from `u_tracker.u_look.q[28]` to `u_tracker.result_free`, hold
-+4.1 ps at FF from `u_check.evt_hdr[79]` to `u_check.s2_hdr[78]`), `mutants` (29 of 30 caught,
-mutants 12 and 31 among them; 18 survives, 20 of 20 in control), `ir` (VDD 8.17 mV, VSS
-9.35 mV), `drc`, `lvs`, `routing`, `clocks`, `electrical`, `coverage` and `power`, among
-others. `gatesim`, `goals` and `record` had not yet reported. The targets table below is
-release 1.1's until that run is done.
+run on the fixed bench gives SIGNOFF FAIL with 29 checks passed: setup +1.9 ps at SS
+(`u_tracker.u_look.q[28]` to `u_tracker.result_free`), hold +4.1 ps at FF (`u_check.evt_hdr[79]`
+to `u_check.s2_hdr[78]`), 29 of 30 mutants caught (12 and 31 among them, 18 survives), gate-level
+simulation 24 of 24, record 20 of 21 (`excepted_endpoints` 852 against release 1.1's 868). The
+hand-off views in `views/` are this run's.
 
 ## RTL freeze
 
@@ -162,14 +164,15 @@ Closed:
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
 - full-size RTL of release 1.2 with all 19 macros, the seven changes since the freeze, the
   host-table change with its three mends and the host timer that stands still while `w_in` is
-  refused; a bench whose twelve runs passed from every start on release 1.1's RTL and on both netlists
+  refused; a bench whose twelve runs pass from every start on the RTL and on both netlists
   (sign-off `gatesim`, 24 of 24), 99.28% line and 98.98% branch coverage;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
   a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database, fill and GDS;
-- release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
+- release 1.2: every target above in run `release_1_2`, and every check of its release run but
+  `record`; release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
   PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
@@ -177,13 +180,15 @@ Closed:
 
 Open:
 
-- release 1.2's release run (`signoff run signoff/waterbuck_dpc_eco1.toml --release` on the build of
-  `release_1_2`) had not finished, so release 1.2 is laid out but not yet signed off; its
-  gate-level simulations had not reported;
+- release 1.2 is not signed off. Its release run failed only `record`: `excepted_endpoints` is 852
+  against 868 in `runs/signoff.csv`, which still holds release 1.1's full sign-off. The figure
+  must be renewed by `signoff run signoff/waterbuck_dpc_eco1.toml --record --only exceptions`,
+  committed, and followed by a new release run;
 - mutant 18 of `runs/mutant_tests_1_1.rst` (`rtl/dpc_trk_free_list.v:57`) survives release 1.2's
   bench in sign-off's `mutants` check (29 of 30 caught). As drawn it sits on entry 8's comparator,
   where it changes no output, so no test can catch it;
-- setup and hold of release 1.1 are met by under 1 ps (+0.83 ps at SS, +0.95 ps at FF);
+- setup and hold of release 1.2 are met by +1.9 ps at SS and +4.1 ps at FF, so any change to the
+  RTL or the flow needs a new run and may need another ECO round;
 - release 1.1's fast timing model put the hold bound of `e_req_ready` 24.7 ps before the FF flop
   mean, while its sign-off's worst FF hold path started at that pin with +0.95 ps at 0 ps input
   delay (release 1.2's model puts it 25.6 ps before the mean); the
@@ -247,7 +252,7 @@ in 4,291 s.
 | `make picture` | the layout picture above |
 
 Release 1.2's run `release_1_2` took 3 hours 17 minutes on 8 flow threads for `make views`
-(detailed routing 7,949 s at 34.7 GB), and its release run had not finished. Release 1.1's full
+(detailed routing 7,949 s at 34.7 GB), and its release run 9492 s. Release 1.1's full
 sign-off took 8,861 s (the bench reported after 4,294 s and the gate-level simulations after
 7,654 s). A full `make signoff` took 5 hours
 20 minutes in release 1.0's closing run `closing3`. Detailed routing leaves no memory for another
