@@ -27,7 +27,7 @@ waterbuck_dpc_eco1,bench_writes_256b_per_1000_cycles,250
 waterbuck_dpc_eco1,cell_area_um2,10499.3
 waterbuck_dpc_eco1,core_area_um2,38707.7
 waterbuck_dpc_eco1,die_area_um2,40462.6
-waterbuck_dpc_eco1,excepted_endpoints,868
+waterbuck_dpc_eco1,excepted_endpoints,852
 waterbuck_dpc_eco1,exceptions,8
 waterbuck_dpc_eco1,hold_slack_ns,0.000948
 waterbuck_dpc_eco1,max_delays_ns,0.909
