@@ -784,9 +784,6 @@ depends on it is an estimate.
 Open points
 -----------
 
-- Release 1.2 is not yet signed off. Its release run on the build of ``release_1_2`` passed 29
-  checks (setup +1.9 ps at SS, hold +4.1 ps at FF, scan shift 32 of 32 in ``make scan_test``)
-  and failed only the comparison of one figure with the sign-off record of release 1.1.
 - Setup at SS inside the block is met by only 1.9 ps. The port budgets are the specification's
   and were met with their full values, but any rebuild of the block needs its own sign-off.
 - Hold at FF is met by 4.1 ps, on a path inside the block (``u_check.evt_hdr[79]`` to

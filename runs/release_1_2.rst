@@ -200,3 +200,27 @@ of 24), and ``record`` failed:
 endpoints under the exceptions. The figure has to be renewed with ``--record`` on the exceptions
 check and committed before a release run can pass. Power at TT on the workload run is
 172.2 mW.
+
+The record was renewed with ``signoff run signoff/waterbuck_dpc_eco1.toml --record --only
+exceptions --out build/signoff/record_exceptions`` on the same build (exceptions 3 of 3, 2,199 s),
+which changed only ``excepted_endpoints`` in ``runs/signoff.csv`` from 868 to 852 (commit
+46c85e9). The eight exceptions themselves and ``max_delays_ns`` are unchanged.
+
+The second release run, ``signoff run signoff/waterbuck_dpc_eco1.toml -j 14 --release --out
+build/signoff/release`` at 46c85e9 on the build of ``release_1_2``, ran from 08:42 to 11:26
+(9,820 s) and signs release 1.2 off:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 5155 s
+   PASS  slack        36 of 36 items passed, 5482 s
+   PASS  coverage     3 of 3 items passed, 5808 s
+   PASS  ir           2 of 2 items passed, 6416 s
+   PASS  mutants      2 of 2 items passed, 9466 s
+   PASS  gatesim      24 of 24 items passed, 9820 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS waterbuck_dpc_eco1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the first release run's: setup +1.906 ps at SS, hold +4.077 ps at FF, TT
++92.8 ps and +15.7 ps, static drop VDD 8.17 mV and VSS 9.35 mV, power 172.2 mW at TT, mutants 29
+of 30 (18 survives) and 20 of 20 in control, coverage 99.28% of lines and 98.98% of branches.

@@ -90,3 +90,4 @@ release_1_1_release,"bb6b1bb on the build of release_1_1, signoff run --release"
 release_1_2,"cc00181 (rtl and flow), make views in a clean clone, 8 threads",flow to views (threshold-voltage ECO last),1.9,0.0,4.1,0,0 markers,10491,"new run from the RTL with the host-timer change; detailed route 7949 s at 34.7 GB; flow report at SS and FF; make measure and make scan_test pass (clk insertion 318.9 ps, skew 63.4 ps, hold buffers 5.02%, SLVT 11.1%, scan 32/32)"
 function_fb1fc35,"fb1fc35, signoff run -j 4 --only lock,design,bench,coverage,mutants",sign-off function checks waterbuck_dpc_eco1,,,,,,,"SIGNOFF FAIL: bench 15 of 16 (test=host, group held on port 1: open requests checked before their timeouts); coverage and mutants not run; bench fixed in 6ec0a13"
 release_1_2_release,"6ec0a13 on the build of release_1_2, signoff run --release",release bars waterbuck_dpc_eco1,1.9,,4.1,,0 (routing); drc pass,10491,"SIGNOFF FAIL: 29 passed, gatesim 24 of 24, record 20 of 21 (excepted_endpoints 852 against 868 recorded for release 1.1); mutants 29 of 30 (18 survives), control 20 of 20"
+release_1_2_release2,"46c85e9 on the build of release_1_2, signoff run --release",release bars waterbuck_dpc_eco1,1.9,,4.1,,0 (routing); drc pass,10491,"SIGNOFF PASS: 30 passed, record 21 of 21 after the record of excepted_endpoints was renewed (852); 08:42-11:26, 9820 s"

@@ -12,21 +12,20 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of release 1.2's run `release_1_2` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.2 laid out and not yet signed off (release run: 29 checks passed, `record` failed on one figure); release 1.1 signed off.** Release 1.2 (the host timer stands still while the block refuses `w_in`)
-was laid out as a new run from the RTL, `release_1_2`: `make views` of the RTL and flow of commit
-cc00181 from an empty build in a clean clone. Its release run, `signoff run
-signoff/waterbuck_dpc_eco1.toml --release` at commit 6ec0a13 on that build (03:41 to 06:19,
-9,492 s), gives SIGNOFF FAIL: 29 checks passed, among them `gatesim` (24 of 24), and `record`
-failed with 20 of 21 figures within the record tolerance of release 1.1's full sign-off in
-`runs/signoff.csv`. The one outside it is `excepted_endpoints`, 852 against 868 recorded, which
-the change moved. Renewing the record takes a `--record` run of the exceptions check, and then a
-new release run (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build. In the flow's
-report setup is met by 1.9 ps at SS and hold by 4.1 ps at FF. Release 1.1 stays signed off at bb6b1bb and release 1.0 at 0060488.
+**Status: release 1.2 signed off (SIGNOFF PASS at 46c85e9).** Release 1.2 (the host timer stands
+still while the block refuses `w_in`) was laid out as a new run from the RTL, `release_1_2`:
+`make views` of the RTL and flow of commit cc00181 from an empty build in a clean clone. Its
+release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release` at commit 46c85e9 on that
+build (08:42 to 11:26, 9,820 s), gives SIGNOFF PASS: 30 checks passed, among them `gatesim` (24 of
+24) and `record` (21 of 21 figures within the record tolerance of `runs/signoff.csv`), and
+nothing open (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build.
+Setup is met by 1.9 ps at SS and hold by 4.1 ps at FF. Release 1.1 was signed off at bb6b1bb and
+release 1.0 at 0060488.
 
 ## Targets and results
 
 Release 1.2's figures come from run `release_1_2` (`make views` of the RTL and flow of cc00181 in
-a clean clone) and its release run (`signoff run --release` at 6ec0a13 on that build, with
+a clean clone) and its release run (`signoff run --release` at 46c85e9 on that build, with
 `make measure` and `make scan_test`); release 1.1's come from run `release_1_1` and its full
 sign-off (`signoff run --record` at a175e47). Release 1.0's figures are in `runs/closing_run.rst`. Times are
 at SS or FF with extracted parasitics and 5% OCV.
@@ -124,12 +123,14 @@ in `views/` are this run's, and the LEF abstract and the bump feed points came o
 `make scan_test` (32 of 32) and `make measure` pass on the same build: clk insertion at most
 318.9 ps, flop skew 63.4 ps, hold buffers 5.02% of cell area, SLVT 11.1% of cells, utilization
 54.4%. Sign-off's function checks on the mended RTL found a race in one bench group (a check made
-before the host timeouts that it depends on), now mended (`runs/release_1_2.rst`). The release
-run on the fixed bench gives SIGNOFF FAIL with 29 checks passed: setup +1.9 ps at SS
-(`u_tracker.u_look.q[28]` to `u_tracker.result_free`), hold +4.1 ps at FF (`u_check.evt_hdr[79]`
-to `u_check.s2_hdr[78]`), 29 of 30 mutants caught (12 and 31 among them, 18 survives), gate-level
-simulation 24 of 24, record 20 of 21 (`excepted_endpoints` 852 against release 1.1's 868). The
-hand-off views in `views/` are this run's.
+before the host timeouts that it depends on), now mended (`runs/release_1_2.rst`). A first
+release run on the fixed bench, at 6ec0a13, passed every check but `record`: the new synthesis
+times 852 endpoints under the eight exceptions, against release 1.1's recorded 868. The figure
+was renewed with `signoff run --record --only exceptions` (46c85e9), and the release run at
+46c85e9 gives SIGNOFF PASS with 30 checks passed: setup +1.9 ps at SS (`u_tracker.u_look.q[28]`
+to `u_tracker.result_free`), hold +4.1 ps at FF (`u_check.evt_hdr[79]` to `u_check.s2_hdr[78]`),
+29 of 30 mutants caught (12 and 31 among them, 18 survives), gate-level simulation 24 of 24,
+record 21 of 21.
 
 ## RTL freeze
 
@@ -171,8 +172,8 @@ Closed:
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database, fill and GDS;
-- release 1.2: every target above in run `release_1_2`, and every check of its release run but
-  `record`; release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
+- release 1.2: every target above in run `release_1_2`, and its release run at 46c85e9, SIGNOFF
+  PASS; release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
   PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
@@ -180,10 +181,6 @@ Closed:
 
 Open:
 
-- release 1.2 is not signed off. Its release run failed only `record`: `excepted_endpoints` is 852
-  against 868 in `runs/signoff.csv`, which still holds release 1.1's full sign-off. The figure
-  must be renewed by `signoff run signoff/waterbuck_dpc_eco1.toml --record --only exceptions`,
-  committed, and followed by a new release run;
 - mutant 18 of `runs/mutant_tests_1_1.rst` (`rtl/dpc_trk_free_list.v:57`) survives release 1.2's
   bench in sign-off's `mutants` check (29 of 30 caught). As drawn it sits on entry 8's comparator,
   where it changes no output, so no test can catch it;
@@ -233,8 +230,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what is mi
 `signoff run signoff/waterbuck_dpc_eco1.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation, the APB answer check (`make apb_answer`) and the flow through
 placement (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`)
-and `signoff run --early` on the placed database. The last CI run on record, of bf882aa, passed
-in 4,291 s.
+and `signoff run --early` on the placed database. The last CI run on record, of 7aad3d1, passed
+in 4,906 s.
 
 | target | what it does |
 |---|---|
