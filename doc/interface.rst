@@ -460,12 +460,16 @@ the request on ``e_scpl``, and the remaining completions are dropped. The abort 
 ``e_scpl`` while such a completion still waits for ``e_req_ready``. The order between the two
 ports is not defined, and a receiver must not depend on it.
 
-An entry freed by an abort is held, and handed out again only once every TLP of its port whose
-first beat was accepted on ``w_in`` before the abort appeared on ``e_scpl`` has passed the gate.
-A device answer that was sent in time but still waits in the buffer (under ``e_req_ready``
-backpressure, for example) therefore reaches its lookup while the entry is held. It misses, is
+An entry freed by an abort is held, and handed out again only once its request has reached its
+timeout and every TLP of its port whose first beat was accepted on ``w_in`` by then has passed
+the gate. For an entry that times out, "by then" is when its abort appears on ``e_scpl``. An entry
+that a host walk aborts keeps ageing on the timer above and is held until the tick at which it
+would have timed out, whose TLPs accepted on ``w_in`` before it count too. A device answer that
+was sent in time but still waits in the buffer (under ``e_req_ready`` backpressure, for example)
+or in front of ``w_in`` therefore reaches its lookup while the entry is held. It misses, is
 dropped and sets error bit 3, and never answers a later request. A held entry counts as in use
-for ``e_hreq_ready``.
+for ``e_hreq_ready``, so after a containment the walk's entries stay out of use for up to three
+tick periods.
 
 In release 1.0 an abort toggles the entry's own generation, so a late completion for it misses and
 is dropped with error bit 3. The entry generation is a single bit, so after a second abort of the
@@ -862,6 +866,11 @@ Where requests meet
      - The timer stands still while ``w_in_ready`` is low, so the request does not age. An answer
        sent within the timeout is looked up as its request's answer, or, when it is still buffered
        at the abort, misses while the entry is held. It never answers a later request.
+   * - A device answer kept in front of ``w_in`` while its port is contained and released
+     - The host walk's abort ends the request, and its entry is held until the request would have
+       timed out. The answer is dropped at the gate while the port is contained, and after the
+       release it misses while the entry is held, is dropped and sets error bit 3 of its port. It
+       never answers a later request.
    * - Record write and APB read of ``LOG_DATA`` on one log
      - The write goes first, and the read returns the record as written.
    * - Software trigger and a triggering TLP
