@@ -463,13 +463,17 @@ ports is not defined, and a receiver must not depend on it.
 An entry freed by an abort is held, and handed out again only once its request has reached its
 timeout and every TLP of its port whose first beat was accepted on ``w_in`` by then has passed
 the gate. For an entry that times out, "by then" is when its abort appears on ``e_scpl``. An entry
-that a host walk aborts keeps ageing on the timer above and is held until the tick at which it
-would have timed out, whose TLPs accepted on ``w_in`` before it count too. A device answer that
-was sent in time but still waits in the buffer (under ``e_req_ready`` backpressure, for example)
-or in front of ``w_in`` therefore reaches its lookup while the entry is held. It misses, is
-dropped and sets error bit 3, and never answers a later request. A held entry counts as in use
-for ``e_hreq_ready``, so after a containment the walk's entries stay out of use for up to three
-tick periods.
+that a host walk aborts keeps ageing on the timer above, from its request's transfer on ``w_out``
+or from its drop in the block, and its timeout is the third tick after that. The TLPs of its port
+accepted on ``w_in`` before that tick must then pass the gate. A port's held entries are let go
+together, once none of them is still short of its timeout and its TLPs have passed. A device
+answer that was sent in time but still waits in the buffer (under ``e_req_ready`` backpressure,
+for example) or in front of ``w_in`` therefore reaches its lookup while the entry is held. It
+misses, is dropped and sets error bit 3, and never answers a later request. A held entry counts
+as in use for ``e_hreq_ready``. After a containment the walk's entries therefore stay out of use
+at least until their requests would have timed out (29.8 to 44.7 us after they were sent, at
+the reset value of ``HOST_TIMEOUT``), and longer while the buffer refuses ``w_in`` or another entry of the port is
+held.
 
 In release 1.0 an abort toggles the entry's own generation, so a late completion for it misses and
 is dropped with error bit 3. The entry generation is a single bit, so after a second abort of the

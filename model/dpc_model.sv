@@ -196,6 +196,7 @@ package dpc_model_pkg;
     bit [31:0] hreq_data;
     int id;
     longint t_sop;
+    longint open_sop;
     longint t_eop;
     longint t_valid;
     int gap;
@@ -211,6 +212,7 @@ package dpc_model_pkg;
       hreq_data = 0;
       id = 0;
       t_sop = 0;
+      open_sop = 0;
       t_eop = 0;
       t_valid = 0;
       gap = 0;
@@ -255,6 +257,7 @@ package dpc_model_pkg;
       other.hreq_data = hreq_data;
       other.id = id;
       other.t_sop = t_sop;
+      other.open_sop = open_sop;
       other.t_eop = t_eop;
       other.t_valid = t_valid;
       other.gap = gap;
@@ -317,6 +320,8 @@ package dpc_model_pkg;
     longint t_end = 0;
     bit held = 0;
     longint t_unheld = -1;
+    longint young_from = -1;
+    bit no_entry = 0;
   endclass
 
   // one TLP accepted on w_in, in buffer order
@@ -442,13 +447,18 @@ package dpc_model_pkg;
     host_rec host_last_taken;
     host_rec host_index_taker[int];
 
-    // Entries freed by an abort stay held until the TLPs that their port had buffered at the
-    // latest abort of that port have left. The bench tells whether a TLP is half accepted on w_in.
+    // Entries freed by an abort stay held until they have reached their timeout and the TLPs
+    // that their port had buffered then, or at the latest abort of that port, have left. The
+    // bench tells whether a TLP is half accepted on w_in.
     host_rec held_recs[$];
     bit port_holding[4];
     int port_hold_index[4];
     bit win_partial;
     longint unseen_entry_free;
+
+    // HOST_TIMEOUT values, each with the counted cycle of its write
+    longint timeout_from[$];
+    int timeout_values[$];
 
     // RAS pulses
     pulse_exp pulses[$];
@@ -533,6 +543,10 @@ package dpc_model_pkg;
       ecrc_en = 1;
       global_status = 0;
       host_timeout = 16'h003F;
+      timeout_from.delete();
+      timeout_values.delete();
+      timeout_from.push_back(open_now);
+      timeout_values.push_back(int'(host_timeout));
       ereq_q.delete();
       wout_q.delete();
       reads.delete();
@@ -573,6 +587,41 @@ package dpc_model_pkg;
 
     function int host_timeout_cycles();
       return (int'(host_timeout) + 1) * 256;
+    endfunction
+
+    // The shortest tick period, in counted cycles, from the counted cycle given on. A write takes
+    // effect at the next step, so the value before it can run 256 cycles more.
+    function int tick_cycles_least(longint from);
+      int least = 65535;
+      foreach (timeout_values[i]) begin
+        if (i + 1 < timeout_values.size() && timeout_from[i + 1] <= from - 256) continue;
+        if (timeout_values[i] < least) least = timeout_values[i];
+      end
+      return (least + 1) * 256;
+    endfunction
+
+    // The latest counted cycle of the third tick after the counted cycle given. Every later write
+    // bounds the ticks still to come from its next step on, so a lower value can only bring the
+    // bound forward and a higher one can only push it back.
+    function longint third_tick_latest(longint from);
+      int most = 0;
+      longint latest;
+      foreach (timeout_values[i]) begin
+        if (timeout_from[i] > from) continue;
+        if (i + 1 < timeout_values.size() && timeout_from[i + 1] <= from - 256) continue;
+        if (timeout_values[i] > most) most = timeout_values[i];
+      end
+      latest = from + 3 * (most + 1) * 256 + 32;
+      foreach (timeout_values[i]) begin
+        longint bound = timeout_from[i] + 256 + 3 * (timeout_values[i] + 1) * 256 + 32;
+        if (i == 0 || timeout_from[i] <= from) continue;
+        if (timeout_values[i] > timeout_values[i - 1]) begin
+          if (bound > latest) latest = bound;
+        end else begin
+          if (bound < latest) latest = bound;
+        end
+      end
+      return latest;
     endfunction
 
     // An entry ages from the w_out transfer of its request and times out at the third tick. The
@@ -1019,6 +1068,8 @@ package dpc_model_pkg;
       rec.completions = 0;
       rec.last_pending = 0;
       rec.ever_contained = pstate[tlp.port] != PORT_IDLE;
+      // answered from its input slot, so it never takes an entry
+      rec.no_entry = pstate[tlp.port] == PORT_CONTAINED;
       rec.stale = 0;
       rec.must_abort = 0;
       rec.order = host_accepted;
@@ -1128,7 +1179,8 @@ package dpc_model_pkg;
       end
       foreach (hosts[id]) begin
         host_rec other = hosts[id];
-        if (other.order < rec.order && !other.dut_tag_valid && !host_free_before(other, taken_after))
+        if (other.order < rec.order && !other.dut_tag_valid && !other.no_entry
+            && !host_free_before(other, taken_after))
           return;
       end
       foreach (held_recs[i]) if (!held_recs[i].dut_tag_valid) return;
@@ -1294,20 +1346,43 @@ package dpc_model_pkg;
 
     // Every TLP of the port that may have been buffered at the abort holds the port's entries,
     // including one still arriving on w_in. An entry whose request never reached w_out counts too.
+    // An abort that may come from a host walk also holds the entry until the tick at which it
+    // would have timed out. We place that tick at its latest, counting from when the entry began
+    // to age, which for a request that never reached w_out is at the latest its abort.
     function void host_abort_hold(host_rec rec);
+      bit walked = rec.ever_contained || rec.dropped_at_wout || rec.must_abort || rec.t_sent < 0
+                   || pstate[rec.port] != PORT_IDLE;
+      if (rec.no_entry) return;
       rec.held = 1;
       rec.t_unheld = -1;
+      rec.young_from = -1;
+      if (walked) rec.young_from = rec.t_sent >= 0 ? rec.open_sent : open_now;
       held_recs.push_back(rec);
       port_holding[rec.port] = 1;
       port_hold_index[rec.port] = ereq_index + (win_partial ? 1 : 0);
     endfunction
 
-    // one call per cycle: a port lets its held entries go once those TLPs have left e_req or
-    // were dropped, which the model learns late, so it never lets one go early
+    // one call per cycle: a port lets its held entries go once none of them can be short of its
+    // timeout and those TLPs have left e_req or were dropped, which the model learns late, so it
+    // never lets one go early
     function void host_holds_update();
       for (int p = 0; p < 4; p++) begin
         bit open = 0;
+        bit young = 0;
         if (!port_holding[p]) continue;
+
+        // an entry reaching its timeout restarts the count of the port's buffered TLPs
+        foreach (held_recs[i]) begin
+          if (held_recs[i].port != p || held_recs[i].young_from < 0) continue;
+          if (open_now < third_tick_latest(held_recs[i].young_from)) begin
+            young = 1;
+          end else begin
+            held_recs[i].young_from = -1;
+            port_hold_index[p] = ereq_index + (win_partial ? 1 : 0);
+          end
+        end
+        if (young) continue;
+
         if (ereq_index < port_hold_index[p]) open = 1;
         for (int i = 0; i < ereq_q.size() && !open; i++) begin
           if (ereq_q[i].index > port_hold_index[p]) break;
@@ -1626,7 +1701,11 @@ package dpc_model_pkg;
             ecrc_en = data[3];
           end
           12'h204: global_status &= ~(data[1:0] & lanes[1:0]);
-          12'h208: host_timeout = (host_timeout & ~lanes[15:0]) | (data[15:0] & lanes[15:0]);
+          12'h208: begin
+            host_timeout = (host_timeout & ~lanes[15:0]) | (data[15:0] & lanes[15:0]);
+            timeout_from.push_back(open_now);
+            timeout_values.push_back(int'(host_timeout));
+          end
           default: ;
         endcase
       end

@@ -298,6 +298,7 @@
       if (core_reset_active) bench_fail("w_in accepted a beat while the core was in reset");
       if (win_beat == 0) begin
         win_cur.t_sop = cycle;
+        win_cur.open_sop = open_now;
         // a first beat closes a TLP left open, and is itself discarded
         if (win_open_pending && !(win_cur.framing & FRAME_STRAY)) begin
           win_open.t_eop = cycle;

@@ -250,6 +250,7 @@
     bit [31:0] data;
     longint t_accept;
     longint t_sent = -1;
+    longint open_sent = -1;
     longint t_end = -1;
     longint t_abort_shown = -1;
     int end_kind = END_NONE;
@@ -328,6 +329,7 @@
     track = track_unsent[pick];
     for (int i = 0; i <= pick; i++) void'(track_unsent.pop_front());
     track.t_sent = cycle;
+    track.open_sent = open_now;
     check_count++;
     if (track.end_kind == END_ABORT)
       bench_fail($sformatf("w_out: %s sent %0d cycles after its completer abort left e_scpl", track_name(track),
@@ -384,7 +386,9 @@
 
   // A completion on e_req answers the request whose requester ID and tag it carries, and must
   // have been made for that request. One made for a request that has ended may reach a later
-  // holder of the tag, but not one of an aborted request that was on w_in before the abort.
+  // holder of the tag, but not one of an aborted request that was on w_in before the abort, or
+  // before that request could have timed out. The timeout comes at the third tick after the
+  // request left w_out, so no earlier than two of the shortest tick periods, in counted cycles.
   function automatic void track_answer(dpc_tlp obs);
     bit [25:0] key = {obs.hdr[95:80], cpl_tag(obs.hdr)};
     host_track claimed;
@@ -413,6 +417,10 @@
         else if (owner.end_kind == END_ABORT && cpl.t_sop < owner.t_abort_shown - 1)
           bench_fail($sformatf("e_req: %s got a completion that the device sent for %s, taken on w_in %0d cycles before that request's completer abort",
                                track_name(claimed), track_name(owner), owner.t_abort_shown - cpl.t_sop));
+        else if (owner.end_kind == END_ABORT && owner.t_sent >= 0
+                 && cpl.open_sop < owner.open_sent + 2 * model.tick_cycles_least(owner.open_sent) - 16)
+          bench_fail($sformatf("e_req: %s got a completion that the device sent for %s, taken on w_in %0d counted cycles after that request left w_out, before it could time out",
+                               track_name(claimed), track_name(owner), cpl.open_sop - owner.open_sent));
       end
     end
     if (cpl_is_last(obs.hdr)) track_end(claimed, END_COMPLETION, "a last completion");

@@ -1057,8 +1057,9 @@
 
     // a request waiting for a stalled w_out, alone and behind a long host posted write, then a
     // device answer buffered across its request's abort, then a device answer kept in front of
-    // w_in by the full buffer, each from a core reset
-    for (int variant = 0; variant < 4; variant++) begin
+    // w_in by the full buffer, across its request's timeout and across a host walk, each from a
+    // core reset
+    for (int variant = 0; variant < 5; variant++) begin
       if (variant < 2) wout_ready_mode = READY_OFF;
       else ereq_ready_mode = READY_OFF;
       host_quick_reset();
@@ -1068,9 +1069,12 @@
       end else if (variant == 2) begin
         buffered_answer();
         group_ok("held entry");
-      end else begin
+      end else if (variant == 3) begin
         answer_before_win();
         group_ok("answer before w_in");
+      end else begin
+        answer_across_walk();
+        group_ok("answer across walk");
       end
     end
   endtask
@@ -1480,6 +1484,166 @@
     end
     drain();
     track_check_ended("answer before w_in");
+    wait_credit_grant();
+  endtask
+
+  // e_hreq_ready must stay low while a test holds every entry, up to a count of open cycles
+  bit hreq_watch = 1'b0;
+  bit hreq_watch_seen = 1'b0;
+  longint hreq_watch_until = 0;
+
+  task automatic watch_hreq_ready(string what);
+    while (hreq_watch) begin
+      @(posedge clk);
+      if (hreq_watch && e_hreq_ready && open_now < hreq_watch_until && !hreq_watch_seen) begin
+        bench_fail($sformatf("%s: e_hreq_ready high at edge %0d with every entry in use or held", what, edge_now()));
+        hreq_watch_seen = 1'b1;
+      end
+    end
+  endtask
+
+  // the first request of the port that reaches its device within the given cycles, or null
+  task automatic try_take_held(bit [1:0] port, int limit, output host_rec rec);
+    int waited = 0;
+    rec = null;
+    while (rec == null && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      for (int i = 0; i < device_held.size(); i++) begin
+        if (device_held[i].port == port) begin
+          rec = device_held[i];
+          device_held.delete(i);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // A device answer kept in front of w_in while the host walk ends its request. e_req is stalled
+  // from the core reset, and 40 posted writes of 64 dwords to port 3 fill the buffer, so
+  // w_in_ready falls and the timer stands still. Port 2 then takes entries 0 to 62 and request A,
+  // a CfgRd0 to port 0, takes entry 63. A's CplD waits on w_in behind the writes that are left.
+  // A software trigger contains port 0, its walk aborts A, and port 0 is released. A request to
+  // port 1 (X) follows, ended by a walk of port 1 if it is taken, and then a request to port 0
+  // (B). Entry 63 is the only one not in use, so a table that let it go would give X the other
+  // entry generation and B A's host tag. The entry must stay held until A would have timed out,
+  // at least two ticks of 256 open cycles after A left w_out: e_hreq_ready stays low, X and B
+  // wait on e_hreq until e_req moves, A's answer then misses, and B gets its own answer.
+  task automatic answer_across_walk();
+    host_rec first;
+    host_rec other;
+    host_rec taker;
+    tlp_list cpls;
+    tlp_list own;
+    longint refused_at = -1;
+    longint aborted_at = -1;
+    bit queued = 1'b0;
+    int waited = 0;
+    wait_host_ready();
+    device_held.delete();
+    for (int p = 0; p < 3; p++) device_mode[p] = DEVICE_HOLD;
+
+    // the buffer fills
+    for (int i = 0; i < 40; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
+    while (w_in_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    refused_at = edge_now();
+    check_count++;
+    if (w_in_ready) bench_fail("answer across walk: w_in_ready never fell, so the case did not arise");
+
+    // port 2 holds entries 0 to 62, A takes entry 63 and its device answers at once
+    for (int i = 0; i < HOST_ENTRIES - 1; i++) send_host_request(make_host_request(2, HOST_CFGRD));
+    wait_held(HOST_ENTRIES - 1);
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    take_held(0, first);
+    check_count++;
+    if (first.dut_tag[5:0] != 6'(HOST_ENTRIES - 1))
+      bench_fail($sformatf("answer across walk: A took entry %0d after port 2's %0d requests, expected %0d",
+                           first.dut_tag[5:0], HOST_ENTRIES - 1, HOST_ENTRIES - 1));
+    cpls = device_completions(first, DEVICE_ANSWER);
+    foreach (cpls[k]) win_q.push_back(cpls[k]);
+    wait_cycles(8);
+    foreach (win_q[i]) if (win_q[i] == cpls[0]) queued = 1'b1;
+    check_count++;
+    if (w_in_ready || !queued) bench_fail("answer across walk: A's answer did not wait in front of w_in");
+
+    // the walk of port 0 aborts A while its answer waits
+    reg_write(port_reg(0, R_DPC_CTRL), 32'h0000_0008);
+    wait_contain(0, 1'b1);
+    wait_answer(first, 2000);
+    aborted_at = edge_now();
+    check_count++;
+    if (first.answer != 2) bench_fail("answer across walk: the host walk of port 0 did not abort A");
+    hreq_watch = 1'b1;
+    hreq_watch_seen = 1'b0;
+    hreq_watch_until = first.open_sent + 2 * model.tick_cycles_least(first.open_sent) - 16;
+    fork
+      watch_hreq_ready("answer across walk");
+    join_none
+    reg_write(port_reg(0, R_DPC_STATUS), 32'h0000_0001);
+    wait_contain(0, 1'b0);
+
+    // X, ended by a walk of port 1 if the table takes it
+    send_host_request(make_host_request(1, HOST_CFGRD));
+    try_take_held(1, 300, other);
+    if (other != null) begin
+      check_count++;
+      if (other.dut_tag[5:0] == first.dut_tag[5:0] && other.open_accept < hreq_watch_until)
+        bench_fail($sformatf("answer across walk: X took entry %0d (host tag %02h) at edge %0d, while the entry was held for A",
+                             other.dut_tag[5:0], other.dut_tag, other.t_accept - t_rst_rise - 2));
+      reg_write(port_reg(1, R_DPC_CTRL), 32'h0000_0008);
+      wait_contain(1, 1'b1);
+      wait_answer(other, 2000);
+      reg_write(port_reg(1, R_DPC_STATUS), 32'h0000_0001);
+      wait_contain(1, 1'b0);
+    end
+
+    // B
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    try_take_held(0, 300, taker);
+    check_count++;
+    if (taker != null && taker.dut_tag == first.dut_tag)
+      bench_fail($sformatf("answer across walk: B took A's host tag %02h at edge %0d while A's answer waited in front of w_in",
+                           first.dut_tag, taker.t_accept - t_rst_rise - 2));
+    $display("NOTE answer across walk: w_in_ready low from edge %0d, A sent on w_out at edge %0d with host tag %02h and aborted at edge %0d, X %s, B %s",
+             refused_at, first.t_sent - t_rst_rise - 2, first.dut_tag, aborted_at,
+             other == null ? "waiting on e_hreq" : $sformatf("took host tag %02h", other.dut_tag),
+             taker == null ? "waiting on e_hreq" : $sformatf("took host tag %02h", taker.dut_tag));
+
+    // e_req moves: the writes drain, and A's answer is taken and looked up
+    hreq_watch = 1'b0;
+    ereq_ready_mode = READY_ON;
+    wait_sent();
+    wait_cycles(64);
+    if (taker == null) take_held(0, taker);
+    $display("NOTE answer across walk: A's answer taken on w_in at edge %0d, B took host tag %02h at edge %0d",
+             cpls[0].t_sop - t_rst_rise - 2, taker.dut_tag, taker.t_accept - t_rst_rise - 2);
+    own = device_completions(taker, DEVICE_ANSWER);
+    foreach (own[k]) win_cpl_q.push_back(own[k]);
+    wait_answer(taker, 2000);
+    wait_sent();
+    wait_cycles(64);
+    check_count++;
+    foreach (cpls[k]) begin
+      bit left = 1'b1;
+      foreach (track_cpls[i]) if (track_cpls[i] == cpls[k]) left = 1'b0;
+      if (left) bench_fail("answer across walk: A's answer left e_req after A's completer abort");
+    end
+    if (taker.answer != 1) bench_fail("answer across walk: B was not ended by a completion");
+
+    // the rest end by their timeouts
+    device_held.delete();
+    for (int p = 0; p < 3; p++) device_mode[p] = DEVICE_ANSWER;
+    waited = 0;
+    while ((hreq_busy || hreq_q.size() > 0 || model.hosts_open() > 0) && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    check_unexpected(0, "A's answer after the walk");
+    track_check_ended("answer across walk");
     wait_credit_grant();
   endtask
 
