@@ -45,6 +45,7 @@ module dpc_check (
     output reg          chk_result_triggers,
     output reg  [1:0]   chk_result_reason,
     output wire [39:0]  chk_seq_next,
+    output wire         chk_in_empty,
 
     // error events
     output reg          evt_valid,
@@ -134,6 +135,11 @@ module dpc_check (
             tlp_open <= !beat_eop;
         end
     end
+
+    // w_in was empty at the last edge: no beat offered and no TLP begun but not ended. The
+    // device side keeps w_in_valid high while it has a TLP to send, so every TLP sent before
+    // that edge has been accepted, and its first beat is numbered by the end of this cycle.
+    assign chk_in_empty = !in_valid && !tlp_open;
 
     // Stage 1: header decode, meaningful on the first beat
     wire [2:0] fmt = in_hdr[31:29];

@@ -44,6 +44,7 @@ module dpc_tracker #(
     output wire [6:0]          trk_host_use,
     input  wire [15:0]         cfg_host_timeout,
     input  wire                pwb_accept_ok,
+    input  wire                chk_in_empty,
 
     input  wire                e_cpl_valid,
     output reg                 e_cpl_ready,
@@ -587,6 +588,7 @@ module dpc_tracker #(
         .generation      (generation),
         .cfg_host_timeout(cfg_host_timeout),
         .accept_ok       (pwb_accept_ok),
+        .in_empty        (chk_in_empty),
         .hwalk_ok        (pwb_hwalk_ok),
         .alloc           (host_alloc),
         .alloc_word      (host_pick_word),

@@ -8,6 +8,7 @@ module dpc_trk_host_table #(
     input  wire        generation,
     input  wire [15:0] cfg_host_timeout,
     input  wire        accept_ok,
+    input  wire        in_empty,
     input  wire [3:0]  hwalk_ok,
 
     input  wire        alloc,
@@ -139,12 +140,12 @@ module dpc_trk_host_table #(
         .q      (left)
     );
 
-    // An aborted entry is held until it has reached its timeout and every TLP of its port that
-    // was buffered by then has passed the gate. An answer sent in time then misses at its lookup
-    // instead of matching the entry's next request once the one-bit generation comes round. A
-    // walk aborts entries before their timeout, so their answers can still be in front of w_in.
-    // The gate opens on the registered abort candidate, since the commit itself arrives too late
-    // for its enable.
+    // An aborted entry is held until w_in has been empty at an edge at which its abort was on
+    // e_scpl or later, and every TLP of its port accepted before that edge has passed the gate. An
+    // answer sent before the abort, buffered or still in front of w_in, then misses at its
+    // lookup instead of matching the entry's next request once the one-bit generation comes
+    // round. The gate opens on the registered abort candidate, since the commit itself arrives
+    // too late for its enable.
     dpc_trk_gated_reg #(
         .WIDTH(64),
         .RESET(1)
@@ -181,8 +182,7 @@ module dpc_trk_host_table #(
             port_next[2*slot +: 2] = alloc_mask[slot] ? alloc_port : entry_port[2*slot +: 2];
             if (alloc_mask[slot]) begin
                 age_next[2*slot +: 2] = 2'd0;
-            end else if (tick && (valid[slot] || held[slot]) && left[slot] &&
-                         entry_age[2*slot +: 2] != 2'd3) begin
+            end else if (tick && valid[slot] && left[slot] && entry_age[2*slot +: 2] != 2'd3) begin
                 age_next[2*slot +: 2] = entry_age[2*slot +: 2] + 2'd1;
             end else begin
                 age_next[2*slot +: 2] = entry_age[2*slot +: 2];
@@ -324,47 +324,10 @@ module dpc_trk_host_table #(
         free_port_last  <= lookup_port;
     end
 
-    // held entries still short of their timeout, and those reaching it at this tick
-    wire [255:0] young_bits;
-    wire [255:0] expiring_bits;
-
-    generate
-        for (entry = 0; entry < 64; entry = entry + 1) begin : g_young
-            wire [1:0] age_of  = entry_age[2*entry +: 2];
-            wire [3:0] port_of = 4'd1 << entry_port[2*entry +: 2];
-            assign young_bits[4*entry +: 4]    = (held[entry] && age_of != 2'd3) ? port_of : 4'd0;
-            assign expiring_bits[4*entry +: 4] = (held[entry] && age_of == 2'd2) ? port_of : 4'd0;
-        end
-    endgenerate
-
-    reg [3:0] young_any;
-    reg [3:0] expiring_any;
-    reg [3:0] young;
-    reg [3:0] expired;
-    integer   bit_index;
-
-    always @(*) begin
-        young_any    = 4'd0;
-        expiring_any = 4'd0;
-        for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
-            young_any    = young_any | young_bits[4*bit_index +: 4];
-            expiring_any = expiring_any | expiring_bits[4*bit_index +: 4];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            young   <= 4'd0;
-            expired <= 4'd0;
-        end else begin
-            young   <= young_any;
-            expired <= tick ? expiring_any : 4'd0;
-        end
-    end
-
-    // The abort's port starts the gate's count of that port's buffered TLPs, and so does a held
-    // entry of the port reaching its timeout. Its held entries are let go once the count is out
-    // and none of them is short of its timeout, but never in the cycle that restarts the count.
+    // The abort's port waits for an empty w_in, which then starts the gate's count of that
+    // port's buffered TLPs. The abort is on e_scpl from the edge after port_abort, so the
+    // first edge that counts is that one, seen as in_empty in the cycle after it. The port's held entries are let go once the count
+    // is out, but never while the port waits or in the cycle of a new abort.
     wire [27:0] held_count;
 
     genvar port;
@@ -376,6 +339,7 @@ module dpc_trk_host_table #(
             wire       port_abort = abort_read && abort_port == PORT_INDEX;
             reg  [6:0] count;
             reg  [6:0] held_entries;
+            reg        wait_empty;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -387,9 +351,17 @@ module dpc_trk_host_table #(
                 end
             end
 
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    wait_empty <= 1'b0;
+                end else begin
+                    wait_empty <= port_abort || (wait_empty && !in_empty);
+                end
+            end
+
             assign port_busy[port]         = count != 7'd0;
-            assign abort_fence[port]       = port_abort || expired[port];
-            assign unhold[port]            = port_drained[port] && !abort_fence[port] && !young[port];
+            assign abort_fence[port]       = wait_empty && in_empty;
+            assign unhold[port]            = port_drained[port] && !port_abort && !wait_empty;
             assign held_count[7*port +: 7] = unhold[port] ? held_entries : 7'd0;
         end
     endgenerate

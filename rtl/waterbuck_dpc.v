@@ -113,6 +113,7 @@ module waterbuck_dpc #(
     wire         chk_result_triggers;
     wire [1:0]   chk_result_reason;
     wire [39:0]  chk_seq_next;
+    wire         chk_in_empty;
     wire         pwb_accept_ok;
 
     // Error events
@@ -257,6 +258,7 @@ module waterbuck_dpc #(
         .chk_result_triggers(chk_result_triggers),
         .chk_result_reason  (chk_result_reason),
         .chk_seq_next       (chk_seq_next),
+        .chk_in_empty       (chk_in_empty),
         .pwb_accept_ok      (pwb_accept_ok),
         .pwb_contained      (pwb_contained),
         .evt_valid          (evt_valid),
@@ -369,6 +371,7 @@ module waterbuck_dpc #(
         .trk_host_use         (trk_host_use),
         .cfg_host_timeout     (cfg_host_timeout),
         .pwb_accept_ok        (pwb_accept_ok),
+        .chk_in_empty         (chk_in_empty),
         .e_cpl_valid          (e_cpl_valid),
         .e_cpl_ready          (trk_cpl_ready),
         .e_cpl_sop            (e_cpl_sop),
