@@ -713,11 +713,15 @@ or break the order.
      - Answer a host request within the timeout that was in force when it was sent on ``w_out``,
        and never after its completer abort.
      - The block aborts no request before it was sent, does not age a request while it refuses
-       ``w_in``, and holds an aborted entry until its request has reached its timeout and the
-       answers buffered for its port by then have passed. An answer sent in time, even one that
-       waited in front of ``w_in`` across a containment and release of its port, therefore never
-       answers a later request, but an answer sent after its request timed out can still be
-       taken as the answer to a later request that holds the same host entry.
+       ``w_in``, and holds an aborted entry until ``w_in`` has been empty after the abort and the
+       answers buffered for its port by then have passed. An answer sent before the abort therefore
+       never answers a later request, but one sent after its completer abort can still be taken as
+       the answer to a later request that holds the same host entry.
+   * - devices and transaction layer
+     - Keep ``w_in_valid`` high in every cycle in which a TLP is waiting to be sent on ``w_in``,
+       and present TLPs in the order in which they were queued.
+     - The block takes an edge with ``w_in_valid`` low outside a TLP as proof that every answer
+       sent before it has been accepted, and only then lets an aborted host entry go.
 
 Software sets ``HOST_TIMEOUT`` so that host entries time out before the host's own completion
 timeout, and the host then sees the block's completer abort. A timer tick is

@@ -372,7 +372,9 @@ effect once both tracker walks are done and the buffer holds no TLP of the port.
 ``TRIGGER_STATUS`` and ``DPC_STATUS.BUSY`` read 1 and the port stays contained. On release the
 mark and ``TRIGGER_REASON`` return to 0 and ``w_contain[p]`` falls. Read-table entries of the port
 that were marked during containment stay marked, so late completions for them are dropped after the
-release too.
+release too. The entries that the host walk aborted stay held after the release until ``w_in`` has
+been empty (see Host requests and the host table), so a device answer that waited in front of
+``w_in`` across the containment misses after the release and never answers a later request.
 
 ``BUSY`` is set in the cycle the port becomes contained. It stays set until the read-table walk has
 marked the port's reads and the host walk has answered every host entry of the port, and it is set
@@ -445,10 +447,10 @@ counted from 0, have reached ``HOST_TIMEOUT``, so it ticks every (``HOST_TIMEOUT
 counted cycles while the register is not written. A write takes effect at the next step. An
 entry ages only once its request has transferred on ``w_out``, and times out at the third tick
 after that, so between 2 and 3 tick periods after the device got the request. While the buffer
-refuses ``w_in`` the timer stands still, so a device answer that waits in front of ``w_in``
-behind the device's earlier TLPs does not age its request. An answer that the device sent within
-the timeout therefore reaches ``w_in`` before its request times out, however long the block held
-it back. No entry is aborted before its request has transferred on ``w_out`` or has been dropped
+refuses ``w_in`` the timer stands still, so the time in which the block keeps a device answer
+off ``w_in`` does not age its request. An answer that waits behind other TLPs that do move on
+``w_in`` can still reach ``w_in`` after its request timed out. It then misses at its lookup (see
+the hold below). No entry is aborted before its request has transferred on ``w_out`` or has been dropped
 in the block because its port was contained, so no host request is sent after its completer
 abort. Aborts from the host table (timeouts and host walks) leave ``e_scpl`` at most one every
 three cycles, so when many entries expire together the last abort can follow its tick by about
@@ -460,20 +462,24 @@ the request on ``e_scpl``, and the remaining completions are dropped. The abort 
 ``e_scpl`` while such a completion still waits for ``e_req_ready``. The order between the two
 ports is not defined, and a receiver must not depend on it.
 
-An entry freed by an abort is held, and handed out again only once its request has reached its
-timeout and every TLP of its port whose first beat was accepted on ``w_in`` by then has passed
-the gate. For an entry that times out, "by then" is when its abort appears on ``e_scpl``. An entry
-that a host walk aborts keeps ageing on the timer above, from its request's transfer on ``w_out``
-or from its drop in the block, and its timeout is the third tick after that. The TLPs of its port
-accepted on ``w_in`` before that tick must then pass the gate. A port's held entries are let go
-together, once none of them is still short of its timeout and its TLPs have passed. A device
-answer that was sent in time but still waits in the buffer (under ``e_req_ready`` backpressure,
-for example) or in front of ``w_in`` therefore reaches its lookup while the entry is held. It
-misses, is dropped and sets error bit 3, and never answers a later request. A held entry counts
-as in use for ``e_hreq_ready``. After a containment the walk's entries therefore stay out of use
-at least until their requests would have timed out (29.8 to 44.7 us after they were sent, at
-the reset value of ``HOST_TIMEOUT``), and longer while the buffer refuses ``w_in`` or another entry of the port is
-held.
+An entry freed by an abort is held, and handed out again only once ``w_in`` has been empty at a
+rising edge of ``clk`` at which the abort was already on ``e_scpl``, or at a later edge, and
+every TLP of its port whose first beat was accepted on ``w_in`` before that edge has passed the
+gate. ``w_in`` is empty at an edge when ``w_in_valid`` is low and every TLP begun on it has had
+its last beat. The devices keep ``w_in_valid`` high while they have a TLP to send (see the
+integration notes), so at that edge every TLP sent before the abort has been accepted. An answer
+sent before its request's abort, by the timer or by a host walk alike, therefore reaches its
+lookup while the entry is held, however long it waited in the buffer or in front of ``w_in``,
+and whatever held it there. It misses, is dropped and sets error bit 3 of its port, and never
+answers a later request. The rule does not depend on the timer, so it also covers an answer that
+reached ``w_in`` after its request timed out.
+
+A held entry counts as in use for ``e_hreq_ready``. A port's held entries are let go together,
+once no abort of the port still waits for an empty ``w_in`` and its TLPs have passed, so every
+abort of the port starts the wait again for all of them. While ``w_in`` carries TLPs without an
+empty edge, aborted entries stay held, and once every entry is in use or held ``e_hreq_ready``
+stays low until ``w_in`` empties. At one beat per cycle this takes a gap of one cycle between
+TLPs.
 
 In release 1.0 an abort toggles the entry's own generation, so a late completion for it misses and
 is dropped with error bit 3. The entry generation is a single bit, so after a second abort of the
@@ -870,11 +876,12 @@ Where requests meet
      - The timer stands still while ``w_in_ready`` is low, so the request does not age. An answer
        sent within the timeout is looked up as its request's answer, or, when it is still buffered
        at the abort, misses while the entry is held. It never answers a later request.
-   * - A device answer kept in front of ``w_in`` while its port is contained and released
-     - The host walk's abort ends the request, and its entry is held until the request would have
-       timed out. The answer is dropped at the gate while the port is contained, and after the
-       release it misses while the entry is held, is dropped and sets error bit 3 of its port. It
-       never answers a later request.
+   * - A device answer sent before its request's abort and still behind other TLPs on ``w_in``
+       (by a timeout while ``w_in`` moves slowly, or by a host walk)
+     - The abort ends the request, and its entry stays held until ``w_in`` has been empty after
+       the abort and the port's TLPs accepted before then have passed the gate. The answer misses
+       at its lookup, is dropped and sets error bit 3 of its port, or is dropped at the gate while
+       its port is contained. It never answers a later request.
    * - Record write and APB read of ``LOG_DATA`` on one log
      - The write goes first, and the read returns the record as written.
    * - Software trigger and a triggering TLP
