@@ -114,10 +114,14 @@ proc path_cells {path_end {launch 0}} {
 set setup_swaps 0
 # Timing is updated from the parasitics again in every round: the incremental
 # update after many swaps read -417 ps at SS for a database that reads +1.0 ps
-# in a fresh session.
-for {set round 0} {$round < 10} {incr round} {
+# in a fresh session. Paths within 5 ps of a miss are taken too, and up to 20
+# rounds: in the first layout of commit c856384 each round after the first
+# found only two or three cells left to swap, and ten rounds ended 19.7 ps short.
+set setup_margin 5.0
+for {set round 0} {$round < 20} {incr round} {
     read_parasitics
-    set ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    set worst [sta::worst_slack -max -scene slow]
+    set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
         break
     }
@@ -131,6 +135,8 @@ for {set round 0} {$round < 10} {incr round} {
         incr swapped [swap_flavour [lindex $cell 1] SL]
     }
     incr setup_swaps $swapped
+    puts [format "eco: setup round %d, %d paths under %.1f ps, worst %.1f ps, %d cells to SLVT" $round \
+        [llength $ends] $setup_margin $worst $swapped]
     if {$swapped == 0} {
         break
     }
