@@ -196,7 +196,7 @@ package dpc_model_pkg;
     bit [31:0] hreq_data;
     int id;
     longint t_sop;
-    longint open_sop;
+    longint t_queued;
     longint t_eop;
     longint t_valid;
     int gap;
@@ -212,7 +212,7 @@ package dpc_model_pkg;
       hreq_data = 0;
       id = 0;
       t_sop = 0;
-      open_sop = 0;
+      t_queued = -1;
       t_eop = 0;
       t_valid = 0;
       gap = 0;
@@ -257,7 +257,6 @@ package dpc_model_pkg;
       other.hreq_data = hreq_data;
       other.id = id;
       other.t_sop = t_sop;
-      other.open_sop = open_sop;
       other.t_eop = t_eop;
       other.t_valid = t_valid;
       other.gap = gap;
@@ -320,7 +319,6 @@ package dpc_model_pkg;
     longint t_end = 0;
     bit held = 0;
     longint t_unheld = -1;
-    longint young_from = -1;
     bit no_entry = 0;
   endclass
 
@@ -447,18 +445,14 @@ package dpc_model_pkg;
     host_rec host_last_taken;
     host_rec host_index_taker[int];
 
-    // Entries freed by an abort stay held until they have reached their timeout and the TLPs
-    // that their port had buffered then, or at the latest abort of that port, have left. The
-    // bench tells whether a TLP is half accepted on w_in.
+    // Entries freed by an abort stay held until w_in has been empty after the latest abort of
+    // their port and the TLPs that the port had buffered at that edge have left. The bench tells
+    // whether w_in was empty at the edge of the cycle.
     host_rec held_recs[$];
     bit port_holding[4];
+    bit port_wait_empty[4];
     int port_hold_index[4];
-    bit win_partial;
     longint unseen_entry_free;
-
-    // HOST_TIMEOUT values, each with the counted cycle of its write
-    longint timeout_from[$];
-    int timeout_values[$];
 
     // RAS pulses
     pulse_exp pulses[$];
@@ -510,7 +504,6 @@ package dpc_model_pkg;
       wout_now_valid = 0;
       wout_now_port = 0;
       wout_now_hdr = 0;
-      win_partial = 0;
       reset_state();
     endfunction
 
@@ -543,10 +536,6 @@ package dpc_model_pkg;
       ecrc_en = 1;
       global_status = 0;
       host_timeout = 16'h003F;
-      timeout_from.delete();
-      timeout_values.delete();
-      timeout_from.push_back(open_now);
-      timeout_values.push_back(int'(host_timeout));
       ereq_q.delete();
       wout_q.delete();
       reads.delete();
@@ -563,6 +552,7 @@ package dpc_model_pkg;
       unseen_entry_free = -1;
       for (int p = 0; p < 4; p++) begin
         port_holding[p] = 0;
+        port_wait_empty[p] = 0;
         port_hold_index[p] = 0;
       end
       pulses.delete();
@@ -587,41 +577,6 @@ package dpc_model_pkg;
 
     function int host_timeout_cycles();
       return (int'(host_timeout) + 1) * 256;
-    endfunction
-
-    // The shortest tick period, in counted cycles, from the counted cycle given on. A write takes
-    // effect at the next step, so the value before it can run 256 cycles more.
-    function int tick_cycles_least(longint from);
-      int least = 65535;
-      foreach (timeout_values[i]) begin
-        if (i + 1 < timeout_values.size() && timeout_from[i + 1] <= from - 256) continue;
-        if (timeout_values[i] < least) least = timeout_values[i];
-      end
-      return (least + 1) * 256;
-    endfunction
-
-    // The latest counted cycle of the third tick after the counted cycle given. Every later write
-    // bounds the ticks still to come from its next step on, so a lower value can only bring the
-    // bound forward and a higher one can only push it back.
-    function longint third_tick_latest(longint from);
-      int most = 0;
-      longint latest;
-      foreach (timeout_values[i]) begin
-        if (timeout_from[i] > from) continue;
-        if (i + 1 < timeout_values.size() && timeout_from[i + 1] <= from - 256) continue;
-        if (timeout_values[i] > most) most = timeout_values[i];
-      end
-      latest = from + 3 * (most + 1) * 256 + 32;
-      foreach (timeout_values[i]) begin
-        longint bound = timeout_from[i] + 256 + 3 * (timeout_values[i] + 1) * 256 + 32;
-        if (i == 0 || timeout_from[i] <= from) continue;
-        if (timeout_values[i] > timeout_values[i - 1]) begin
-          if (bound > latest) latest = bound;
-        end else begin
-          if (bound < latest) latest = bound;
-        end
-      end
-      return latest;
     endfunction
 
     // An entry ages from the w_out transfer of its request and times out at the third tick. The
@@ -1344,46 +1299,34 @@ package dpc_model_pkg;
       end
     endfunction
 
-    // Every TLP of the port that may have been buffered at the abort holds the port's entries,
-    // including one still arriving on w_in. An entry whose request never reached w_out counts too.
-    // An abort that may come from a host walk also holds the entry until the tick at which it
-    // would have timed out. We place that tick at its latest, counting from when the entry began
-    // to age, which for a request that never reached w_out is at the latest its abort.
+    // The port waits for an empty w_in after its latest abort, and every TLP that it had buffered
+    // by then holds its entries. We learn of the abort when it leaves e_scpl, which is no earlier
+    // than the edge at which the block starts to wait, so a later edge can only fence more TLPs.
+    // An entry whose request never reached w_out counts too.
     function void host_abort_hold(host_rec rec);
-      bit walked = rec.ever_contained || rec.dropped_at_wout || rec.must_abort || rec.t_sent < 0
-                   || pstate[rec.port] != PORT_IDLE;
       if (rec.no_entry) return;
       rec.held = 1;
       rec.t_unheld = -1;
-      rec.young_from = -1;
-      if (walked) rec.young_from = rec.t_sent >= 0 ? rec.open_sent : open_now;
       held_recs.push_back(rec);
       port_holding[rec.port] = 1;
-      port_hold_index[rec.port] = ereq_index + (win_partial ? 1 : 0);
+      port_wait_empty[rec.port] = 1;
     endfunction
 
-    // one call per cycle: a port lets its held entries go once none of them can be short of its
-    // timeout and those TLPs have left e_req or were dropped, which the model learns late, so it
-    // never lets one go early
-    function void host_holds_update();
+    // one call per cycle, with win_empty when w_in_valid was low at this edge outside a TLP: a
+    // port lets its held entries go once those TLPs have left e_req or were dropped, which the
+    // model learns late, so it never lets one go early
+    function void host_holds_update(bit win_empty);
       for (int p = 0; p < 4; p++) begin
         bit open = 0;
-        bit young = 0;
         if (!port_holding[p]) continue;
 
-        // an entry reaching its timeout restarts the count of the port's buffered TLPs
-        foreach (held_recs[i]) begin
-          if (held_recs[i].port != p || held_recs[i].young_from < 0) continue;
-          if (open_now < third_tick_latest(held_recs[i].young_from)) begin
-            young = 1;
-          end else begin
-            held_recs[i].young_from = -1;
-            port_hold_index[p] = ereq_index + (win_partial ? 1 : 0);
-          end
+        // every TLP taken so far had its first beat before this edge
+        if (port_wait_empty[p]) begin
+          if (!win_empty) continue;
+          port_wait_empty[p] = 0;
+          port_hold_index[p] = ereq_index;
         end
-        if (young) continue;
 
-        if (ereq_index < port_hold_index[p]) open = 1;
         for (int i = 0; i < ereq_q.size() && !open; i++) begin
           if (ereq_q[i].index > port_hold_index[p]) break;
           if (ereq_q[i].tlp.port == p) open = 1;
@@ -1701,11 +1644,7 @@ package dpc_model_pkg;
             ecrc_en = data[3];
           end
           12'h204: global_status &= ~(data[1:0] & lanes[1:0]);
-          12'h208: begin
-            host_timeout = (host_timeout & ~lanes[15:0]) | (data[15:0] & lanes[15:0]);
-            timeout_from.push_back(open_now);
-            timeout_values.push_back(int'(host_timeout));
-          end
+          12'h208: host_timeout = (host_timeout & ~lanes[15:0]) | (data[15:0] & lanes[15:0]);
           default: ;
         endcase
       end

@@ -298,7 +298,6 @@
       if (core_reset_active) bench_fail("w_in accepted a beat while the core was in reset");
       if (win_beat == 0) begin
         win_cur.t_sop = cycle;
-        win_cur.open_sop = open_now;
         // a first beat closes a TLP left open, and is itself discarded
         if (win_open_pending && !(win_cur.framing & FRAME_STRAY)) begin
           win_open.t_eop = cycle;
@@ -324,7 +323,6 @@
       end
     end
     if (w_in_np_credit) credit_pulse();
-    model.win_partial = (win_busy && win_beat > 0) || win_open_pending;
   endtask
 
   // completions pass requests, and a held port does not stop the others
@@ -348,12 +346,23 @@
     return -1;
   endfunction
 
+  // A TLP counts as sent from the first cycle in which the driver holds it, or, when the driver
+  // leaves w_in idle while it waits (a gap, a held port, no credit), from the cycle after the
+  // idle one. w_in_valid is high in all other cycles, so at an edge with w_in_valid low every
+  // TLP sent before that edge has been accepted.
+  longint win_idle_until = -1;
+
+  function automatic void win_stamp(ref dpc_tlp queue[$]);
+    for (int i = queue.size() - 1; i >= 0 && queue[i].t_queued < 0; i--) queue[i].t_queued = cycle;
+  endfunction
+
   function automatic void win_start(dpc_tlp tlp);
     if (tlp_class(tlp.hdr) == CLASS_MRD) bench_note($sformatf("read id %0d sent, %0d credits", tlp.id, credits));
     if (tlp_class(tlp.hdr) == CLASS_MRD) begin
       credits--;
       model.np_outstanding++;
     end
+    if (tlp.t_queued < win_idle_until) tlp.t_queued = win_idle_until;
     win_cur = tlp;
     win_busy = 1'b1;
     win_beat = 0;
@@ -361,6 +370,8 @@
 
   task automatic plan_win();
     device_step();
+    win_stamp(win_q);
+    win_stamp(win_cpl_q);
     if (!win_busy) begin
       if (core_reset_active) begin
       end else if (win_cpl_ready() >= 0) begin
@@ -394,6 +405,7 @@
       n_w_in_valid = 1'b0;
       n_w_in_sop = 1'b0;
       n_w_in_eop = 1'b0;
+      win_idle_until = cycle + 1;
     end
   endtask
 

@@ -147,7 +147,7 @@
     remember_streams();
     check_containment();
     model.ras_cycle({ras_err_fatal, ras_err_nonfatal, ras_err_cor}, e_req_valid && !e_req_ready);
-    model.host_holds_update();
+    model.host_holds_update(!w_in_valid && !win_open_pending);
     if (e_scpl_valid && !e_scpl_ready) scpl_stall_cycles++;
     if (host_firm_last >= HOST_ENTRIES && e_hreq_ready)
       bench_fail($sformatf("e_hreq_ready high with all %0d host entries in use", HOST_ENTRIES));
@@ -250,7 +250,6 @@
     bit [31:0] data;
     longint t_accept;
     longint t_sent = -1;
-    longint open_sent = -1;
     longint t_end = -1;
     longint t_abort_shown = -1;
     int end_kind = END_NONE;
@@ -329,7 +328,6 @@
     track = track_unsent[pick];
     for (int i = 0; i <= pick; i++) void'(track_unsent.pop_front());
     track.t_sent = cycle;
-    track.open_sent = open_now;
     check_count++;
     if (track.end_kind == END_ABORT)
       bench_fail($sformatf("w_out: %s sent %0d cycles after its completer abort left e_scpl", track_name(track),
@@ -386,9 +384,9 @@
 
   // A completion on e_req answers the request whose requester ID and tag it carries, and must
   // have been made for that request. One made for a request that has ended may reach a later
-  // holder of the tag, but not one of an aborted request that was on w_in before the abort, or
-  // before that request could have timed out. The timeout comes at the third tick after the
-  // request left w_out, so no earlier than two of the shortest tick periods, in counted cycles.
+  // holder of the tag, but not one of an aborted request that the device side sent before the
+  // abort appeared on e_scpl, at edge shown - 1. A device TLP sent in cycle n is offered at
+  // edge n + 1 at the earliest, so edge n may be the empty one that lets the entry go.
   function automatic void track_answer(dpc_tlp obs);
     bit [25:0] key = {obs.hdr[95:80], cpl_tag(obs.hdr)};
     host_track claimed;
@@ -414,13 +412,10 @@
         if (owner.end_kind == END_NONE)
           bench_fail($sformatf("e_req: %s got a completion that the device sent for %s, still open",
                                track_name(claimed), track_name(owner)));
-        else if (owner.end_kind == END_ABORT && cpl.t_sop < owner.t_abort_shown - 1)
-          bench_fail($sformatf("e_req: %s got a completion that the device sent for %s, taken on w_in %0d cycles before that request's completer abort",
-                               track_name(claimed), track_name(owner), owner.t_abort_shown - cpl.t_sop));
-        else if (owner.end_kind == END_ABORT && owner.t_sent >= 0
-                 && cpl.open_sop < owner.open_sent + 2 * model.tick_cycles_least(owner.open_sent) - 16)
-          bench_fail($sformatf("e_req: %s got a completion that the device sent for %s, taken on w_in %0d counted cycles after that request left w_out, before it could time out",
-                               track_name(claimed), track_name(owner), cpl.open_sop - owner.open_sent));
+        else if (owner.end_kind == END_ABORT && cpl.t_queued < owner.t_abort_shown - 1)
+          bench_fail($sformatf("e_req: %s got a completion that the device sent for %s at cycle %0d, %0d cycles before that request's completer abort appeared on e_scpl, and that was taken on w_in at cycle %0d",
+                               track_name(claimed), track_name(owner), cpl.t_queued,
+                               owner.t_abort_shown - 1 - cpl.t_queued, cpl.t_sop));
       end
     end
     if (cpl_is_last(obs.hdr)) track_end(claimed, END_COMPLETION, "a last completion");

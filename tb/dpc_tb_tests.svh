@@ -1057,9 +1057,9 @@
 
     // a request waiting for a stalled w_out, alone and behind a long host posted write, then a
     // device answer buffered across its request's abort, then a device answer kept in front of
-    // w_in by the full buffer, across its request's timeout and across a host walk, each from a
-    // core reset
-    for (int variant = 0; variant < 5; variant++) begin
+    // w_in by the full buffer, across its request's timeout and across a host walk, then one
+    // kept in front of a slowly moving w_in across its request's timeout, each from a core reset
+    for (int variant = 0; variant < 6; variant++) begin
       if (variant < 2) wout_ready_mode = READY_OFF;
       else ereq_ready_mode = READY_OFF;
       host_quick_reset();
@@ -1072,9 +1072,12 @@
       end else if (variant == 3) begin
         answer_before_win();
         group_ok("answer before w_in");
-      end else begin
+      end else if (variant == 4) begin
         answer_across_walk();
         group_ok("answer across walk");
+      end else begin
+        answer_across_timeout();
+        group_ok("answer across timeout");
       end
     end
   endtask
@@ -1487,15 +1490,14 @@
     wait_credit_grant();
   endtask
 
-  // e_hreq_ready must stay low while a test holds every entry, up to a count of open cycles
+  // e_hreq_ready must stay low while a test holds every entry
   bit hreq_watch = 1'b0;
   bit hreq_watch_seen = 1'b0;
-  longint hreq_watch_until = 0;
 
   task automatic watch_hreq_ready(string what);
     while (hreq_watch) begin
       @(posedge clk);
-      if (hreq_watch && e_hreq_ready && open_now < hreq_watch_until && !hreq_watch_seen) begin
+      if (hreq_watch && e_hreq_ready && !hreq_watch_seen) begin
         bench_fail($sformatf("%s: e_hreq_ready high at edge %0d with every entry in use or held", what, edge_now()));
         hreq_watch_seen = 1'b1;
       end
@@ -1526,9 +1528,9 @@
   // A software trigger contains port 0, its walk aborts A, and port 0 is released. A request to
   // port 1 (X) follows, ended by a walk of port 1 if it is taken, and then a request to port 0
   // (B). Entry 63 is the only one not in use, so a table that let it go would give X the other
-  // entry generation and B A's host tag. The entry must stay held until A would have timed out,
-  // at least two ticks of 256 open cycles after A left w_out: e_hreq_ready stays low, X and B
-  // wait on e_hreq until e_req moves, A's answer then misses, and B gets its own answer.
+  // entry generation and B A's host tag. w_in_valid stays high while the writes wait, so w_in is
+  // never empty and the entry stays held: e_hreq_ready stays low, X and B wait on e_hreq until
+  // e_req moves, A's answer then misses, and B gets its own answer.
   task automatic answer_across_walk();
     host_rec first;
     host_rec other;
@@ -1578,7 +1580,6 @@
     if (first.answer != 2) bench_fail("answer across walk: the host walk of port 0 did not abort A");
     hreq_watch = 1'b1;
     hreq_watch_seen = 1'b0;
-    hreq_watch_until = first.open_sent + 2 * model.tick_cycles_least(first.open_sent) - 16;
     fork
       watch_hreq_ready("answer across walk");
     join_none
@@ -1590,8 +1591,8 @@
     try_take_held(1, 300, other);
     if (other != null) begin
       check_count++;
-      if (other.dut_tag[5:0] == first.dut_tag[5:0] && other.open_accept < hreq_watch_until)
-        bench_fail($sformatf("answer across walk: X took entry %0d (host tag %02h) at edge %0d, while the entry was held for A",
+      if (other.dut_tag[5:0] == first.dut_tag[5:0])
+        bench_fail($sformatf("answer across walk: X took entry %0d (host tag %02h) at edge %0d, while A's answer waited in front of w_in",
                              other.dut_tag[5:0], other.dut_tag, other.t_accept - t_rst_rise - 2));
       reg_write(port_reg(1, R_DPC_CTRL), 32'h0000_0008);
       wait_contain(1, 1'b1);
@@ -1646,6 +1647,121 @@
     track_check_ended("answer across walk");
     wait_credit_grant();
   endtask
+
+  // A device answer kept in front of a moving w_in across its request's timeout. From the core
+  // reset e_req takes a beat in about one cycle in four, so posted writes of 64 dwords to port 3
+  // keep the buffer full, w_in_ready is high in about one cycle in four, and the timer counts
+  // those cycles. Request A, a CfgRd0 to port 0, takes entry 0, and its CplD is queued behind
+  // the writes. A times out at its third tick, 512 to 768 counted cycles after it left w_out,
+  // with the CplD still queued about 500 beats back. Port 2 then takes entries 1 to 63 and holds
+  // them, and a request to port 1 (X), answered by its device at once, and a request to port 0
+  // (B) follow. A table that let entry 0 go at A's abort gives X the other entry generation, and
+  // once X's answer frees the entry, B gets A's host tag. The hold may not wait for the timer,
+  // since A has timed out. w_in_valid stays high while the writes wait, so w_in is never empty
+  // and the entry stays held: X and B wait on e_hreq until the writes and A's CplD are in, A's
+  // CplD misses with error bit 3 of port 0, and B gets its own answer.
+  localparam int SLOW_WRITES = 320;
+
+  task automatic answer_across_timeout();
+    host_rec first;
+    host_rec other;
+    host_rec taker;
+    tlp_list cpls;
+    tlp_list own;
+    longint aborted_at = -1;
+    int ahead = 0;
+    int waited = 0;
+    wait_host_ready();
+    device_held.delete();
+    for (int p = 0; p < 3; p++) device_mode[p] = DEVICE_HOLD;
+    ereq_ready_mode = READY_RANDOM;
+    ereq_ready_pct = 25;
+
+    // A leaves w_out, and its CplD waits behind the writes
+    for (int i = 0; i < SLOW_WRITES; i++) win_q.push_back(make_mwr(3, 64, 1'b1));
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    take_held(0, first);
+    check_count++;
+    if (first.dut_tag[5:0] != 6'd0)
+      bench_fail($sformatf("answer across timeout: A took entry %0d after the core reset, expected 0", first.dut_tag[5:0]));
+    cpls = device_completions(first, DEVICE_ANSWER);
+    foreach (cpls[k]) win_q.push_back(cpls[k]);
+
+    // A times out
+    wait_answer(first, 8000);
+    aborted_at = edge_now();
+    ahead = queued_ahead(cpls[0]);
+    check_count++;
+    if (first.answer != 2) bench_fail("answer across timeout: A was not ended by its timeout");
+    if (ahead < 0) bench_fail("answer across timeout: A's answer was taken on w_in before A timed out, so the case did not arise");
+
+    // port 2 fills the table, then X and B
+    for (int i = 0; i < HOST_ENTRIES - 1; i++) send_host_request(make_host_request(2, HOST_CFGRD));
+    wait_held(HOST_ENTRIES - 1);
+    send_host_request(make_host_request(1, HOST_CFGRD));
+    try_take_held(1, 400, other);
+    if (other != null) begin
+      check_count++;
+      if (other.dut_tag[5:0] == first.dut_tag[5:0])
+        bench_fail($sformatf("answer across timeout: X took entry %0d (host tag %02h) at edge %0d, while A's answer waited in front of w_in",
+                             other.dut_tag[5:0], other.dut_tag, other.t_accept - t_rst_rise - 2));
+      own = device_completions(other, DEVICE_ANSWER);
+      foreach (own[k]) win_cpl_q.push_back(own[k]);
+      wait_answer(other, 4000);
+    end
+    send_host_request(make_host_request(0, HOST_CFGRD));
+    try_take_held(0, 300, taker);
+    check_count++;
+    if (taker != null && taker.dut_tag == first.dut_tag)
+      bench_fail($sformatf("answer across timeout: B took A's host tag %02h at edge %0d while A's answer waited in front of w_in",
+                           first.dut_tag, taker.t_accept - t_rst_rise - 2));
+    if (queued_ahead(cpls[0]) < 0)
+      bench_fail("answer across timeout: A's answer was taken on w_in before B was sent, so the case did not arise");
+    $display("NOTE answer across timeout: A sent on w_out at edge %0d with host tag %02h and aborted at edge %0d with %0d writes ahead of its answer, X %s, B %s, %0d writes still ahead",
+             first.t_sent - t_rst_rise - 2, first.dut_tag, aborted_at, ahead,
+             other == null ? "waiting on e_hreq" : $sformatf("took host tag %02h", other.dut_tag),
+             taker == null ? "waiting on e_hreq" : $sformatf("took host tag %02h", taker.dut_tag),
+             queued_ahead(cpls[0]));
+
+    // e_req moves at full rate: the writes drain, and A's answer is taken and looked up
+    ereq_ready_mode = READY_ON;
+    ereq_ready_pct = 100;
+    wait_sent();
+    wait_cycles(64);
+    if (taker == null) take_held(0, taker);
+    $display("NOTE answer across timeout: A's answer taken on w_in at edge %0d, B took host tag %02h at edge %0d",
+             cpls[0].t_sop - t_rst_rise - 2, taker.dut_tag, taker.t_accept - t_rst_rise - 2);
+    own = device_completions(taker, DEVICE_ANSWER);
+    foreach (own[k]) win_cpl_q.push_back(own[k]);
+    wait_answer(taker, 4000);
+    wait_sent();
+    wait_cycles(64);
+    check_count++;
+    foreach (cpls[k]) begin
+      bit left = 1'b1;
+      foreach (track_cpls[i]) if (track_cpls[i] == cpls[k]) left = 1'b0;
+      if (left) bench_fail("answer across timeout: A's answer left e_req after A's completer abort");
+    end
+    if (taker.answer != 1) bench_fail("answer across timeout: B was not ended by a completion");
+
+    // the rest end by their timeouts
+    device_held.delete();
+    for (int p = 0; p < 3; p++) device_mode[p] = DEVICE_ANSWER;
+    while ((hreq_busy || hreq_q.size() > 0 || model.hosts_open() > 0) && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    check_unexpected(0, "A's answer after its timeout");
+    track_check_ended("answer across timeout");
+    wait_credit_grant();
+  endtask
+
+  // TLPs queued on w_in ahead of the given one, or -1 once it has been offered
+  function automatic int queued_ahead(dpc_tlp tlp);
+    foreach (win_q[i]) if (win_q[i] == tlp) return i;
+    return -1;
+  endfunction
 
   // a host read of Length dwords with the given byte enables. Odd variants use a 4-dword
   // header, and variants 2 and 3 set TH with a nonzero PH, which sits where Address[1:0] would.
