@@ -718,10 +718,11 @@ or break the order.
        never answers a later request, but one sent after its completer abort can still be taken as
        the answer to a later request that holds the same host entry.
    * - devices and transaction layer
-     - Keep ``w_in_valid`` high in every cycle in which a TLP is waiting to be sent on ``w_in``,
-       and present TLPs in the order in which they were queued.
+     - Keep ``w_in_valid`` high in every cycle in which a TLP is waiting to be sent on ``w_in``.
+       A TLP counts as sent from the first cycle in which it waits.
      - The block takes an edge with ``w_in_valid`` low outside a TLP as proof that every answer
-       sent before it has been accepted, and only then lets an aborted host entry go.
+       sent before it has been accepted, and only then lets an aborted host entry go. One idle
+       cycle while an answer waits can let its entry go early.
 
 Software sets ``HOST_TIMEOUT`` so that host entries time out before the host's own completion
 timeout, and the host then sees the block's completer abort. A timer tick is

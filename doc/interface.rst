@@ -449,8 +449,9 @@ entry ages only once its request has transferred on ``w_out``, and times out at 
 after that, so between 2 and 3 tick periods after the device got the request. While the buffer
 refuses ``w_in`` the timer stands still, so the time in which the block keeps a device answer
 off ``w_in`` does not age its request. An answer that waits behind other TLPs that do move on
-``w_in`` can still reach ``w_in`` after its request timed out. It then misses at its lookup (see
-the hold below). No entry is aborted before its request has transferred on ``w_out`` or has been dropped
+``w_in`` can still reach ``w_in`` after its request timed out. The host then gets the completer
+abort although the device answered in time, and the answer misses at its lookup (see the hold
+below). No entry is aborted before its request has transferred on ``w_out`` or has been dropped
 in the block because its port was contained, so no host request is sent after its completer
 abort. Aborts from the host table (timeouts and host walks) leave ``e_scpl`` at most one every
 three cycles, so when many entries expire together the last abort can follow its tick by about
@@ -462,8 +463,8 @@ the request on ``e_scpl``, and the remaining completions are dropped. The abort 
 ``e_scpl`` while such a completion still waits for ``e_req_ready``. The order between the two
 ports is not defined, and a receiver must not depend on it.
 
-An entry freed by an abort is held, and handed out again only once ``w_in`` has been empty at a
-rising edge of ``clk`` at which the abort was already on ``e_scpl``, or at a later edge, and
+An entry freed by an abort is held, and handed out again only once ``w_in`` has been empty at the
+rising edge of ``clk`` at which ``e_scpl_valid`` rises with the abort, or at a later edge, and
 every TLP of its port whose first beat was accepted on ``w_in`` before that edge has passed the
 gate. ``w_in`` is empty at an edge when ``w_in_valid`` is low and every TLP begun on it has had
 its last beat. The devices keep ``w_in_valid`` high while they have a TLP to send (see the
