@@ -1,6 +1,6 @@
-# Releases 1.1 and 1.2: the host-table change and the mends of the host timeout, the buffered
-# device answer, the APB answer across a core reset and the host timer under a refused w_in,
-# each laid out as a new run from the RTL
+# Releases 1.1 to 1.3: the host-table change and the mends of the host timeout, the buffered
+# device answer, the APB answer across a core reset, the host timer under a refused w_in and
+# the hold of aborted entries until w_in is empty, each laid out as a new run from the RTL
 include = ["signoff/waterbuck_dpc_eco1.limits.toml", "signoff/waterbuck_dpc.bumps.toml"]
 design = "design.json"
 patience = 4
