@@ -196,6 +196,7 @@ package dpc_model_pkg;
     bit [31:0] hreq_data;
     int id;
     longint t_sop;
+    longint t_queued;
     longint t_eop;
     longint t_valid;
     int gap;
@@ -211,6 +212,7 @@ package dpc_model_pkg;
       hreq_data = 0;
       id = 0;
       t_sop = 0;
+      t_queued = -1;
       t_eop = 0;
       t_valid = 0;
       gap = 0;
@@ -317,6 +319,7 @@ package dpc_model_pkg;
     longint t_end = 0;
     bit held = 0;
     longint t_unheld = -1;
+    bit no_entry = 0;
   endclass
 
   // one TLP accepted on w_in, in buffer order
@@ -442,12 +445,13 @@ package dpc_model_pkg;
     host_rec host_last_taken;
     host_rec host_index_taker[int];
 
-    // Entries freed by an abort stay held until the TLPs that their port had buffered at the
-    // latest abort of that port have left. The bench tells whether a TLP is half accepted on w_in.
+    // Entries freed by an abort stay held until w_in has been empty after the latest abort of
+    // their port and the TLPs that the port had buffered at that edge have left. The bench tells
+    // whether w_in was empty at the edge of the cycle.
     host_rec held_recs[$];
     bit port_holding[4];
+    bit port_wait_empty[4];
     int port_hold_index[4];
-    bit win_partial;
     longint unseen_entry_free;
 
     // RAS pulses
@@ -500,7 +504,6 @@ package dpc_model_pkg;
       wout_now_valid = 0;
       wout_now_port = 0;
       wout_now_hdr = 0;
-      win_partial = 0;
       reset_state();
     endfunction
 
@@ -549,6 +552,7 @@ package dpc_model_pkg;
       unseen_entry_free = -1;
       for (int p = 0; p < 4; p++) begin
         port_holding[p] = 0;
+        port_wait_empty[p] = 0;
         port_hold_index[p] = 0;
       end
       pulses.delete();
@@ -1019,6 +1023,8 @@ package dpc_model_pkg;
       rec.completions = 0;
       rec.last_pending = 0;
       rec.ever_contained = pstate[tlp.port] != PORT_IDLE;
+      // answered from its input slot, so it never takes an entry
+      rec.no_entry = pstate[tlp.port] == PORT_CONTAINED;
       rec.stale = 0;
       rec.must_abort = 0;
       rec.order = host_accepted;
@@ -1128,7 +1134,8 @@ package dpc_model_pkg;
       end
       foreach (hosts[id]) begin
         host_rec other = hosts[id];
-        if (other.order < rec.order && !other.dut_tag_valid && !host_free_before(other, taken_after))
+        if (other.order < rec.order && !other.dut_tag_valid && !other.no_entry
+            && !host_free_before(other, taken_after))
           return;
       end
       foreach (held_recs[i]) if (!held_recs[i].dut_tag_valid) return;
@@ -1292,23 +1299,34 @@ package dpc_model_pkg;
       end
     endfunction
 
-    // Every TLP of the port that may have been buffered at the abort holds the port's entries,
-    // including one still arriving on w_in. An entry whose request never reached w_out counts too.
+    // The port waits for an empty w_in after its latest abort, and every TLP that it had buffered
+    // by then holds its entries. We learn of the abort when it leaves e_scpl, which is no earlier
+    // than the edge at which the block starts to wait, so a later edge can only fence more TLPs.
+    // An entry whose request never reached w_out counts too.
     function void host_abort_hold(host_rec rec);
+      if (rec.no_entry) return;
       rec.held = 1;
       rec.t_unheld = -1;
       held_recs.push_back(rec);
       port_holding[rec.port] = 1;
-      port_hold_index[rec.port] = ereq_index + (win_partial ? 1 : 0);
+      port_wait_empty[rec.port] = 1;
     endfunction
 
-    // one call per cycle: a port lets its held entries go once those TLPs have left e_req or
-    // were dropped, which the model learns late, so it never lets one go early
-    function void host_holds_update();
+    // one call per cycle, with win_empty when w_in_valid was low at this edge outside a TLP: a
+    // port lets its held entries go once those TLPs have left e_req or were dropped, which the
+    // model learns late, so it never lets one go early
+    function void host_holds_update(bit win_empty);
       for (int p = 0; p < 4; p++) begin
         bit open = 0;
         if (!port_holding[p]) continue;
-        if (ereq_index < port_hold_index[p]) open = 1;
+
+        // every TLP taken so far had its first beat before this edge
+        if (port_wait_empty[p]) begin
+          if (!win_empty) continue;
+          port_wait_empty[p] = 0;
+          port_hold_index[p] = ereq_index;
+        end
+
         for (int i = 0; i < ereq_q.size() && !open; i++) begin
           if (ereq_q[i].index > port_hold_index[p]) break;
           if (ereq_q[i].tlp.port == p) open = 1;

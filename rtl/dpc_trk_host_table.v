@@ -8,6 +8,7 @@ module dpc_trk_host_table #(
     input  wire        generation,
     input  wire [15:0] cfg_host_timeout,
     input  wire        accept_ok,
+    input  wire        in_empty,
     input  wire [3:0]  hwalk_ok,
 
     input  wire        alloc,
@@ -139,10 +140,12 @@ module dpc_trk_host_table #(
         .q      (left)
     );
 
-    // An aborted entry is held until every TLP of its port that was buffered at the abort has
-    // passed the gate. An answer already accepted then misses at its lookup instead of matching
-    // the entry's next request once the one-bit generation comes round. The gate opens on the
-    // registered abort candidate, since the commit itself arrives too late for its enable.
+    // An aborted entry is held until w_in has been empty at an edge at which its abort was on
+    // e_scpl or later, and every TLP of its port accepted before that edge has passed the gate. An
+    // answer sent before the abort, buffered or still in front of w_in, then misses at its
+    // lookup instead of matching the entry's next request once the one-bit generation comes
+    // round. The gate opens on the registered abort candidate, since the commit itself arrives
+    // too late for its enable.
     dpc_trk_gated_reg #(
         .WIDTH(64),
         .RESET(1)
@@ -321,8 +324,10 @@ module dpc_trk_host_table #(
         free_port_last  <= lookup_port;
     end
 
-    // The abort's port also starts the gate's count of that port's buffered TLPs. Its held
-    // entries are let go once the count is out, but never in the cycle that restarts it.
+    // The abort's port waits for an empty w_in, which then starts the gate's count of that
+    // port's buffered TLPs. The abort is on e_scpl from the edge after port_abort, so the
+    // first edge that counts is that one, seen as in_empty in the cycle after it. The port's held entries are let go once the count
+    // is out, but never while the port waits or in the cycle of a new abort.
     wire [27:0] held_count;
 
     genvar port;
@@ -334,6 +339,7 @@ module dpc_trk_host_table #(
             wire       port_abort = abort_read && abort_port == PORT_INDEX;
             reg  [6:0] count;
             reg  [6:0] held_entries;
+            reg        wait_empty;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -345,9 +351,17 @@ module dpc_trk_host_table #(
                 end
             end
 
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    wait_empty <= 1'b0;
+                end else begin
+                    wait_empty <= port_abort || (wait_empty && !in_empty);
+                end
+            end
+
             assign port_busy[port]         = count != 7'd0;
-            assign abort_fence[port]       = port_abort;
-            assign unhold[port]            = port_drained[port] && !port_abort;
+            assign abort_fence[port]       = wait_empty && in_empty;
+            assign unhold[port]            = port_drained[port] && !port_abort && !wait_empty;
             assign held_count[7*port +: 7] = unhold[port] ? held_entries : 7'd0;
         end
     endgenerate
