@@ -91,3 +91,5 @@ release_1_2,"cc00181 (rtl and flow), make views in a clean clone, 8 threads",flo
 function_fb1fc35,"fb1fc35, signoff run -j 4 --only lock,design,bench,coverage,mutants",sign-off function checks waterbuck_dpc_eco1,,,,,,,"SIGNOFF FAIL: bench 15 of 16 (test=host, group held on port 1: open requests checked before their timeouts); coverage and mutants not run; bench fixed in 6ec0a13"
 release_1_2_release,"6ec0a13 on the build of release_1_2, signoff run --release",release bars waterbuck_dpc_eco1,1.9,,4.1,,0 (routing); drc pass,10491,"SIGNOFF FAIL: 29 passed, gatesim 24 of 24, record 20 of 21 (excepted_endpoints 852 against 868 recorded for release 1.1); mutants 29 of 30 (18 survives), control 20 of 20"
 release_1_2_release2,"46c85e9 on the build of release_1_2, signoff run --release",release bars waterbuck_dpc_eco1,1.9,,4.1,,0 (routing); drc pass,10491,"SIGNOFF PASS: 30 passed, record 21 of 21 after the record of excepted_endpoints was renewed (852); 08:42-11:26, 9820 s"
+walk_hold_c856384,"c856384 (rtl and flow), make views in a clean clone, 8 threads",flow to views (threshold-voltage ECO last),-19.7,-110.4,2.8,0,0 markers,,"first layout of the walk hold, not released: detailed route 9892 s at 34.9 GB; ECO 153 cells to SLVT in ten rounds, setup misses on the clock-gate enables of u_pwb.u_egress.g_entry[1]; the mend was replaced by the empty-w_in hold"
+release_1_3,"97be60c (rtl and flow), make views in a clean clone, 12 threads",flow to views (threshold-voltage ECO last),6.3,0.0,4.5,0,0 markers,10522,"new run from the RTL with the empty-w_in hold; detailed route 5893 s at 36.9 GB; ECO 274 cells to SLVT in one round (paths within 5 ps); flow report at SS and FF; make measure and make scan_test pass (clk insertion 312.3 ps, skew 60.7 ps, hold buffers 4.45%, SLVT 13.6%, scan 32/32)"

@@ -9,18 +9,18 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 
 <img src="doc/layout.png" width="260" alt="routed block: macros grey, flops blue, logic green, buffers orange, clock gates red">
 
-The picture is the routed database of release 1.2's run `release_1_2` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
+The picture is the routed database of release 1.3's run `release_1_3` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.2 signed off (SIGNOFF PASS at 46c85e9).** Release 1.2 (the host timer stands
-still while the block refuses `w_in`) was laid out as a new run from the RTL, `release_1_2`:
-`make views` of the RTL and flow of commit cc00181 from an empty build in a clean clone. Its
-release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release` at commit 46c85e9 on that
-build (08:42 to 11:26, 9,820 s), gives SIGNOFF PASS: 30 checks passed, among them `gatesim` (24 of
-24) and `record` (21 of 21 figures within the record tolerance of `runs/signoff.csv`), and
-nothing open (`runs/release_1_2.rst`). `make scan_test` and `make measure` pass on the same build.
-Setup is met by 1.9 ps at SS and hold by 4.1 ps at FF. Release 1.1 was signed off at bb6b1bb and
-release 1.0 at 0060488.
+**Status: release 1.3 laid out, its release run not yet reported; release 1.2 signed off (SIGNOFF
+PASS at 46c85e9).** Release 1.3 (an aborted host entry is held until `w_in` has been empty) was
+laid out as a new run from the RTL, `release_1_3`: `make views` of the RTL and flow of commit
+97be60c from an empty build in a clean clone. In the flow's report it meets setup by 6.3 ps at SS
+and hold by 4.5 ps at FF, and `make scan_test` (32 of 32) and `make measure` pass on that build.
+Its release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release` at commit 346dd03 on that
+build, started at 20:20 and had not reported when these lines were written
+(`runs/release_1_3.rst`). Until it passes, the signed-off level is release 1.2 at 46c85e9, whose
+RTL lacks the release 1.3 mend. Release 1.1 was signed off at bb6b1bb and release 1.0 at 0060488.
 
 ## Targets and results
 
@@ -132,6 +132,33 @@ to `u_tracker.result_free`), hold +4.1 ps at FF (`u_check.evt_hdr[79]` to `u_che
 29 of 30 mutants caught (12 and 31 among them, 18 survives), gate-level simulation 24 of 24,
 record 21 of 21.
 
+## Release 1.3
+
+Release 1.3 mends the rest of the fault of release 1.2, with two bench cases that fail on
+release 1.2's RTL (`runs/release_1_3.rst`). An entry freed by a completer abort, by the timer or
+by a host walk, is now held until `w_in` has been empty at an edge at which the abort was on
+`e_scpl` or later (`w_in_valid` low and no TLP open), and then until the TLPs of its port accepted
+before that edge have passed the gate. The devices keep `w_in_valid` high while they have a TLP to
+send (a neighbour rule of `doc/integration.rst`), so every answer sent before the abort reaches its
+lookup while the entry is held and misses there. Before, an answer that the device had sent before
+the abort but that still waited in front of `w_in` was not counted: after a host walk and release
+of its port, or after a timeout that the TLPs moving ahead of it let come first, the entry was let
+go and, after two more frees, the answer left `e_req` as the answer to a later request. The host
+timer keeps release 1.2's rule.
+
+Release 1.3 is laid out as a new run from the RTL, for the reasons of release 1.2: the change adds
+four flops and a signal from the check pipeline to the tracker. A first layout of an earlier form
+of the mend (commit c856384, which held a walk-aborted entry until its timeout and did not cover
+the timeout case) routed cleanly but ended 19.7 ps short of setup at SS, because the
+threshold-voltage ECO stopped after ten rounds while cells on the failing clock-gate enables were
+still at LVT and RVT. The ECO now takes every path within 5 ps of a miss, for up to 20 rounds. The
+run `release_1_3` took 2 hours 41 minutes on 12 threads (detailed routing 5,893 s at 36.9 GB), and
+its ECO moved 274 cells to SLVT in one round, from -32.8 ps to +6.3 ps at SS, with hold at FF
++4.5 ps. The LEF abstract and the bump feed points came out unchanged, and the Liberty views and
+clock summaries in `views/` are this run's. `make scan_test` (32 of 32) and `make measure` pass on
+the same build: clk insertion at most 312.3 ps, flop skew 60.7 ps, hold buffers 4.45% of cell area,
+SLVT 13.6% of cells, utilization 54.4%.
+
 ## RTL freeze
 
 The RTL was frozen at commit d1797b3. Its last change copies the `w_out` slot-select flops for
@@ -163,9 +190,9 @@ merging and a read-port copy of a kept register hid RTL registers from sign-off'
 Closed:
 
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
-- full-size RTL of release 1.2 with all 19 macros, the seven changes since the freeze, the
-  host-table change with its three mends and the host timer that stands still while `w_in` is
-  refused; a bench whose twelve runs pass from every start on the RTL and on both netlists
+- full-size RTL of release 1.3 with all 19 macros, the seven changes since the freeze, the
+  host-table change with its three mends, the host timer that stands still while `w_in` is
+  refused and the hold of aborted entries until `w_in` has been empty; a bench whose twelve runs pass from every start on the RTL and on both netlists
   (sign-off `gatesim`, 24 of 24), 99.28% line and 98.98% branch coverage;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
   a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
@@ -198,10 +225,14 @@ Open:
   request waiting for a stalled `w_out` does not time out, and the host timer stands still
   while the block refuses `w_in`, so the host's own timeout must cover both stalls; while
   `e_req_ready` is low every abort can hold its entry, so `e_hreq_ready` can stay low for every
-  port until `e_req` moves; an entry that the host walk aborts at a containment is not timed, so
-  a device answer that the block still keeps in front of `w_in` when the port is released can
-  match a later request of the port once that entry has been freed twice more (found by reading
-  the RTL, with no bench case; with `e_req` stalled that takes host walks of other ports); a duplicate of a completion that is not its
+  port until `e_req` moves; an aborted entry is let go only after an edge at which `w_in` was empty,
+  and that edge covers every port, so while `w_in` carries TLPs without a gap every aborted entry
+  stays held and `e_hreq_ready` can stay low for every port; the hold rests on the devices keeping
+  `w_in_valid` high while a TLP waits (a neighbour rule), and one idle cycle while an answer waits
+  can let its entry go early; a device that answers in time behind TLPs that keep moving on `w_in`
+  can still see its request aborted, since the timer counts every cycle with `w_in_ready` high, and
+  its answer then misses with error bit 3; the Murphi models do not include the hold of aborted
+  entries; a duplicate of a completion that is not its
   request's last is forwarded, since the block does not count bytes; a software trigger of a
   contained port while its release waits is ignored; adjacent RAS pulses merge, so the RAS
   controller must count cycles;
@@ -230,8 +261,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what is mi
 `signoff run signoff/waterbuck_dpc_eco1.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation, the APB answer check (`make apb_answer`) and the flow through
 placement (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`)
-and `signoff run --early` on the placed database. The last CI run on record, of 7aad3d1, passed
-in 4,906 s.
+and `signoff run --early` on the placed database. The last CI run on record, of bd962b9, passed
+in 4,819 s.
 
 | target | what it does |
 |---|---|
@@ -248,8 +279,10 @@ in 4,906 s.
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
 
-Release 1.2's run `release_1_2` took 3 hours 17 minutes on 8 flow threads for `make views`
-(detailed routing 7,949 s at 34.7 GB), and its release run 9492 s. Release 1.1's full
+Release 1.3's run `release_1_3` took 2 hours 41 minutes on 12 flow threads for `make views`
+(detailed routing 5,893 s at 36.9 GB). Release 1.2's run `release_1_2` took 3 hours 17 minutes
+on 8 flow threads (detailed routing 7,949 s at 34.7 GB), and its release runs 9,492 s and
+9,820 s. Release 1.1's full
 sign-off took 8,861 s (the bench reported after 4,294 s and the gate-level simulations after
 7,654 s). A full `make signoff` took 5 hours
 20 minutes in release 1.0's closing run `closing3`. Detailed routing leaves no memory for another
