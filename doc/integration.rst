@@ -10,7 +10,7 @@ reset and scan pins on the south edge.
 
 Ports and registers are specified in the interface specification. These notes give what chip
 integration must provide and what it can rely on. The layout, timing and test figures are those
-of release 1.2, from run ``release_1_2`` (``make views`` of commit cc00181's RTL and flow from an
+of release 1.3, from run ``release_1_3`` (``make views`` of commit 97be60c's RTL and flow from an
 empty build in a clean clone), whose routed database wrote the views in ``views/``. The points
 that are still open for integration are listed at the end.
 
@@ -269,7 +269,7 @@ Timing models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views/waterbuck_dpc_slow.lib`` (SS, 0.63 V, 100 C) and ``views/waterbuck_dpc_fast.lib`` (FF,
-0.77 V, 0 C) are models of the routed block of ``release_1_2`` with its extracted parasitics. Both
+0.77 V, 0 C) are models of the routed block of ``release_1_3`` with its extracted parasitics. Both
 define the cell ``waterbuck_dpc``. They are meant to be used this way:
 
 - One corner per timing session. The slow model goes into the setup session and the fast model
@@ -279,19 +279,21 @@ define the cell ``waterbuck_dpc``. They are meant to be used this way:
 - The arcs count no driving cell. The models were written with the outside drivers of the
   constraints held back, so the chip's own drivers and nets are timed by the chip's analysis. The
   input capacitance of each pin is in the model. Among the signal inputs the largest at SS is
-  20.1 fF on ``e_req_ready``. The completion tag bits ``e_cpl_hdr[79:72]`` take 7.4 to 19.3 fF,
-  ``e_cpl_eop`` and ``e_cpl_sop`` about 17 fF and the other east inputs up to 15.6 fF, while no
-  ``e_cpl_data`` bit takes more than 7.4 fF. The fabric agent's drivers must be sized for these
-  pins. No west input takes more than 4.8 fF (``w_out_ready`` 3.9 fF).
+  25.2 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. No other
+  west input takes more than 4.1 fF. On the east edge the completion tag bits
+  ``e_cpl_hdr[79:72]`` take 7.7 to 21.8 fF, and no other east input takes more than 8.8 fF
+  (``e_hreq_valid``, with ``e_req_ready`` at 8.6 fF). The fabric agent's drivers must be sized for
+  these pins.
 - The block's clock tree is inside the model. Every arc is referenced to the ``clk`` or ``pclk``
   pin and includes the insertion delay from the pin to the register, with no source latency. The
   chip's analysis propagates its own tree up to the pin and must not add the block's insertion
-  again. The models record the tree as a clock path from the pin of 217.5 to 318.5 ps at SS and
-  163.2 to 253.1 ps at FF for ``clk``, and 65.3 to 85.8 ps at SS and 46.6 to 56.6 ps at FF for
+  again. The models record the tree as a clock path from the pin of 213.1 to 308.2 ps at SS and
+  156.9 to 228.1 ps at FF for ``clk``, and 64.7 to 80.0 ps at SS and 45.7 to 51.4 ps at FF for
   ``pclk``.
 
-The worst constraints and delays of the ``release_1_2`` models, with the outside loads of the
-budgets:
+The worst constraints and delays of the ``release_1_3`` models are below. The clock-to-output
+delays are read at the outside load of the budgets plus the output pin's own capacitance in the
+model, since a chip timer adds the two:
 
 .. list-table::
    :header-rows: 1
@@ -301,46 +303,46 @@ budgets:
      - FF (ps)
      - Worst pin
    * - setup of ``w_out_ready``
-     - 167.7
-     - 117.2
+     - 129.1
+     - 68.8
      -
    * - setup of the other ``w_*`` inputs
-     - 13.2
-     - -72.8
-     - ``w_in_data[114]``
+     - -32.3
+     - -73.3
+     - ``w_in_data[209]``
    * - setup of ``e_req_ready``
-     - 53.6
-     - 41.2
+     - 60.1
+     - 20.9
      -
    * - setup of the other ``e_*`` inputs
-     - -23.9
-     - -73.7
-     - ``e_cpl_hdr[1]`` (SS), ``e_scpl_ready`` (FF)
+     - 18.1
+     - -32.7
+     - ``e_scpl_ready``
    * - hold of a ``clk`` input
-     - 207.0
-     - 164.1
-     - ``e_cpl_hdr[87]`` (SS), ``e_req_ready`` (FF)
+     - 203.9
+     - 156.2
+     - ``w_out_ready`` (SS), ``e_req_ready`` (FF)
    * - clock to a ``w_*`` output, 4 fF
-     - 354.7 to 560.6
-     - 250.6 to 372.4
-     - ``w_contain[0]`` (SS), ``w_out_hdr[89]`` (FF)
+     - 371.4 to 616.1
+     - 250.6 to 394.8
+     - ``w_in_ready``
    * - clock to an ``e_*`` output, 10 fF
-     - 368.3 to 584.4
-     - 249.5 to 408.5
-     - ``e_cpl_ready`` (SS), ``e_req_data[99]`` (FF)
+     - 369.9 to 585.6
+     - 247.5 to 389.0
+     - ``e_req_data[247]`` (SS), ``e_req_data[173]`` (FF)
    * - clock to a ``ras_*`` output, 10 fF
-     - 384.6 to 537.7
-     - 268.8 to 343.6
-     - ``ras_contained[0]`` (SS), ``ras_contained[1]`` (FF)
+     - 400.6 to 551.1
+     - 264.4 to 356.7
+     - ``ras_contained[1]``
    * - clock to an ``apb_*`` output, 10 fF
-     - 200.3 to 345.8
-     - 117.5 to 190.6
-     - ``apb_pready``
+     - 204.1 to 358.3
+     - 118.2 to 195.8
+     - ``apb_pslverr``
 
 Clock insertion that the neighbours must match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock summaries of ``release_1_2`` (``views/waterbuck_dpc_slow_clocks.txt`` and
+The clock summaries of ``release_1_3`` (``views/waterbuck_dpc_slow_clocks.txt`` and
 ``views/waterbuck_dpc_fast_clocks.txt``) give these arrivals after the clock pins, on extracted
 parasitics and midway between the early and the late arrival:
 
@@ -350,21 +352,21 @@ parasitics and midway between the early and the late arrival:
    * - Sinks
      - SS min, mean, max (ps)
      - FF min, mean, max (ps)
-   * - 12,055 ``clk`` flops
-     - 237.8, 261.8, 292.9
-     - 172.5, 197.7, 229.3
+   * - 12,059 ``clk`` flops
+     - 233.6, 262.8, 289.7
+     - 166.7, 191.2, 214.1
    * - 34 SRAM clock pins
-     - 239.8, 264.3, 284.4
-     - 180.4, 200.7, 218.6
+     - 230.2, 255.9, 268.5
+     - 166.9, 184.6, 201.4
    * - 78 ``pclk`` flops
-     - 102.0, 107.9, 113.9
-     - 62.0, 65.4, 69.1
+     - 102.3, 106.2, 109.1
+     - 62.1, 63.7, 65.3
 
 The flop mean is the insertion that the neighbours' trees must match. A neighbour whose port
-registers are clocked 261.8 ps after the block's ``clk`` pin at SS, or 197.7 ps at FF, sees exactly
+registers are clocked 262.8 ps after the block's ``clk`` pin at SS, or 191.2 ps at FF, sees exactly
 the budgets above.
 
-The windows below are worked out from the worst arcs of the ``release_1_2`` models, with the minimum
+The windows below are worked out from the worst arcs of the ``release_1_3`` models, with the minimum
 delays of 0 ps and the clock uncertainty (27 ps setup, 8 ps hold) counted once more on top of the
 models. For a neighbour's clock that arrives at its port registers L after the block's ``clk``
 pin, each kind of port path gives one bound:
@@ -376,7 +378,7 @@ pin, each kind of port path gives one bound:
 - setup at the neighbour: L is at least the longest clock to output plus the output budget and
   27 ps, less 909 ps
 
-For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 167.7 - 27 = 354.3 ps. The scan
+For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 129.1 - 27 = 392.9 ps. The scan
 ports carry nothing in the functional mode, so they are left out. Taking the tightest bound at each
 end over every other ``clk`` port, the neighbour's clock may arrive within these windows, measured
 from the block's ``clk`` pin:
@@ -390,23 +392,23 @@ from the block's ``clk`` pin:
      - Latest (ps)
      - Set by
    * - SS
-     - 215.0
-     - hold of ``e_cpl_hdr[87]``
-     - 346.7
-     - hold at the neighbour, from ``w_out_data[14]``
+     - 211.9
+     - hold of ``w_out_ready``
+     - 361.9
+     - hold at the neighbour, from ``e_req_prefix[31]``
    * - FF
-     - 172.1
+     - 164.2
      - hold of ``e_req_ready``
-     - 241.5
-     - hold at the neighbour, from ``e_req_data[268]``
+     - 239.5
+     - hold at the neighbour, from ``e_req_prefix[31]``
 
-The SS mean of 261.8 ps lies 46.8 ps inside the early end of its window and 84.9 ps inside the
-late end. The FF mean of 197.7 ps lies 25.6 ps inside the early end and 43.8 ps inside the late
+The SS mean of 262.8 ps lies 50.9 ps inside the early end of its window and 99.1 ps inside the
+late end. The FF mean of 191.2 ps lies 27.0 ps inside the early end and 48.3 ps inside the late
 end, so the FF window is the narrower one to meet, and its early end is the tightest bound. The
-early end is much nearer the mean than in release 1.0, whose models left 66.5 ps at SS and
-31.6 ps at FF, because the largest hold constraints, now on east inputs, grew by more than the
-flop mean did. Release 1.1's models left 43.8 ps and 24.3 ps. A neighbour that is faster than
-the window at FF must add delay on its side of the inputs.
+early end is nearer the mean than in release 1.0, whose models left 66.5 ps at SS and 31.6 ps at
+FF, because the largest hold constraints (now on ``w_out_ready`` at SS and ``e_req_ready`` at FF)
+grew by more than the flop mean did. Release 1.2's models left 46.8 ps and 25.6 ps. A neighbour
+that is faster than the window at FF must add delay on its side of the inputs.
 
 Resets
 ------
@@ -619,7 +621,7 @@ Test
 
 Scan is full scan with 16 chains. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``, so no
 chain crosses a clock domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAM
-macros are not on the chains. The scan chain table of ``release_1_2`` (``make views``) gives the
+macros are not on the chains. The scan chain table of ``release_1_3`` (``make views``) gives the
 chains as stitched:
 
 .. list-table::
@@ -629,11 +631,11 @@ chains as stitched:
      - Clock
      - Flops per chain
      - Pattern at ``scan_out``
-   * - 0, 3, 6, 9, 12
+   * - 0
      - ``clk``
      - 803
      - inverted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 1 to 14
      - ``clk``
      - 804
      - as loaded
@@ -643,14 +645,14 @@ chains as stitched:
      - as loaded
 
 The scan flops have an inverted output only, so each flop inverts the stream once and a chain of
-odd length delivers its pattern inverted at ``scan_out``. The chains hold all 12,133 flops of the
+odd length delivers its pattern inverted at ``scan_out``. The chains hold all 12,137 flops of the
 block.
 
 In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` is the only test
 pin: it selects the scan input of every flop and also opens every clock gate, and it must be low
 in functional operation. The block has no separate test-mode pin, and the resets need no test
 control, because the reset synchronizers are ordinary scan flops and every reset is synchronous.
-A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_2`` the scan shift
+A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_3`` the scan shift
 simulation (``make scan_test``) passed a flush and a load through every chain on the final
 netlist, 32 of 32 with no errors. Capture with test patterns was neither generated nor timed
 beyond the functional mode.
@@ -790,13 +792,13 @@ depends on it is an estimate.
 Open points
 -----------
 
-- Setup at SS inside the block is met by only 1.9 ps. The port budgets are the specification's
+- Setup at SS inside the block is met by only 1.9 ps in release 1.2's sign-off. The port budgets are the specification's
   and were met with their full values, but any rebuild of the block needs its own sign-off.
-- Hold at FF is met by 4.1 ps, on a path inside the block (``u_check.evt_hdr[79]`` to
+- Hold at FF is met by 4.1 ps in release 1.2's sign-off, on a path inside the block (``u_check.evt_hdr[79]`` to
   ``u_check.s2_hdr[78]``). In release 1.1 the worst FF hold path started at the ``e_req_ready``
   pin, with +0.95 ps at 0 ps input delay, while that release's fast model put the pin's hold
-  bound 24.7 ps before the FF mean. The difference was not explained. In release 1.2 the same
-  bound sets the FF early end of the window above, 25.6 ps before the mean.
+  bound 24.7 ps before the FF mean. The difference was not explained. In release 1.3 the same
+  bound sets the FF early end of the window above, 27.0 ps before the mean.
 - A mirrored placement (MY) was not built or checked, and the abstract does not allow it.
 - How the bumps, the package and the chip supply share the remaining drop is not analysed here.
 - Capture with test patterns and an ATPG coverage figure do not exist.
