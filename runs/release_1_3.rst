@@ -158,8 +158,13 @@ build with 12 threads, from 17:26 to 20:07 (2 hours 41 minutes):
      - +4.5 ps
      - 274 cells to SLVT in one round, 7 slow-net drivers to SLVT, none to RVT for hold; 574 s
 
-The LEF abstract and the bump feed points came out the same as release 1.2's (``make bumps``
-found no difference). On the same build ``make measure`` and ``make scan_test`` pass:
+The ECO script of commit 97be60c was put into the clone while the run was routing, so the
+stage's input record still held the older script, and the later ``make bumps`` ran extraction,
+the ECO and the finish again (8 threads, 20:08 to 20:19). The second ECO gave the same figures
+(274 cells, -32.8 ps to +6.3 ps), its netlist is byte-identical to the one that wrote the views,
+and its GDS differs only in date fields. The sign-off below judges this second database. The LEF
+abstract and the bump feed points came out the same as release 1.2's (``make bumps`` found no
+difference). On the same build ``make measure`` and ``make scan_test`` pass:
 
 .. code-block:: text
 
