@@ -182,3 +182,40 @@ Sign-off
 
 The release run, ``signoff run signoff/waterbuck_dpc_eco1.toml -j 14 --release --out
 build/signoff/release`` at commit 346dd03 on the build of ``release_1_3``, started at 20:20.
+A run of ``--record --only exceptions`` on the same build beside it gave ``excepted_endpoints``
+852, as recorded, so the record needed no renewal for it. By 23:30 the release run had reported
+24 checks passing and one failing:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 6829 s
+   FAIL  electrical   5 of 13 items passed, 7302 s
+           fail slew/func/SS: 3 pins over; worst output2915/A 0.331 ns (at most 0.32), place14871/A 0.3284 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _58797_/Y 23.19 fF (at most 23.04)
+   PASS  slack        36 of 36 items passed, 7304 s
+   PASS  coverage     3 of 3 items passed, 7543 s
+   PASS  drc          3 of 3 items passed, 8326 s
+   PASS  routing      6 of 6 items passed, 9662 s
+   PASS  clocks       16 of 16 items passed, 9756 s
+   PASS  mutants      2 of 2 items passed, 9890 s
+
+with lock, rebuilt, size, structure, design, crossings, lvs, equiv, placement, rtl, parasitics,
+corners, grid, macros, exceptions, constrained and sdc passing as well. Its timing reports give
+setup +6.3 ps at SS (``u_tracker.u_look.q[28]`` to ``u_tracker.result_first_drop``) and hold
++4.5 ps at FF (``u_check.s2_prefix[14]`` to the scan input of ``u_check.evt_prefix[14]``). The
+mutant draw caught 29 of 30 (mutant 18 survives, as in release 1.2) and 19 of 20 in control.
+Control mutant 94 survives: bit 0 of ``held_entries + {6'd0, port_abort}`` inverted for port 1
+(``rtl/dpc_trk_host_table.v:350``), which miscounts the entries that port 1 lets go and so the
+``e_hreq_ready`` count. No test yet lets port 1 hold entries and then fill the table so that the
+count shows. The run was stopped at 23:34, before ``gatesim``, ``ir``, ``power``, ``record`` and
+``goals`` had reported, to free memory for the ECO below. It would have ended in SIGNOFF FAIL on
+``electrical`` in any case.
+
+The three slew pins sit on two nets whose drivers (BUFx2 and BUFx3) were at SLVT already, so the
+ECO's slew step, which only swaps the flavour, could not help them, and its capacitance limits
+were not checked at all. The flow's own report after the ECO
+(``build/flow/reports/10_eco_drv.rpt``) listed the same three slew pins. The ECO now also takes
+every net still over 95% of the slew limit after the swaps, and every driver over 95% of its
+Liberty capacitance limit (read from the SS files), and puts a BUFx12f at SLVT at each such
+driver's output, which takes over its net. On the routed database of ``release_1_3`` it finds
+the two slew drivers and two AOI21x1 drivers of ``u_tracker.out_next_hdr[33]`` and ``[35]``.

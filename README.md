@@ -12,15 +12,19 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of release 1.3's run `release_1_3` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.3 laid out, its release run not yet reported; release 1.2 signed off (SIGNOFF
-PASS at 46c85e9).** Release 1.3 (an aborted host entry is held until `w_in` has been empty) was
-laid out as a new run from the RTL, `release_1_3`: `make views` of the RTL and flow of commit
-97be60c from an empty build in a clean clone. In the flow's report it meets setup by 6.3 ps at SS
-and hold by 4.5 ps at FF, and `make scan_test` (32 of 32) and `make measure` pass on that build.
-Its release run, `signoff run signoff/waterbuck_dpc_eco1.toml --release` at commit 346dd03 on that
-build, started at 20:20 and had not reported when these lines were written
-(`runs/release_1_3.rst`). Until it passes, the signed-off level is release 1.2 at 46c85e9, whose
-RTL lacks the release 1.3 mend. Release 1.1 was signed off at bb6b1bb and release 1.0 at 0060488.
+**Status: release 1.3 laid out and not yet signed off; release 1.2 signed off (SIGNOFF PASS at
+46c85e9).** Release 1.3 (an aborted host entry is held until `w_in` has been empty) was laid out
+as a new run from the RTL, `release_1_3`: `make views` of the RTL and flow of commit 97be60c from
+an empty build in a clean clone. `make scan_test` (32 of 32) and `make measure` pass on that
+build. Its release run at 346dd03 passed 24 checks, among them `bench`, `slack` (setup +6.3 ps at
+SS, hold +4.5 ps at FF), `coverage`, `mutants`, `drc`, `lvs` and `routing`, and failed
+`electrical`: three pins at up to 331 ps against the 320 ps slew limit and one driver at 23.19 fF
+against its 23.04 fF limit. It was stopped before `gatesim`, `ir`, `power` and `record` had
+reported (`runs/release_1_3.rst`). The threshold-voltage ECO now buffers such drivers, and its
+rerun on the routed database of `release_1_3` and a new release run are open. Until that run
+passes, the signed-off level is release 1.2 at 46c85e9, whose RTL lacks the release 1.3 mend, and
+the targets table below gives release 1.2's figures. Release 1.1 was signed off at bb6b1bb and
+release 1.0 at 0060488.
 
 ## Targets and results
 
@@ -208,11 +212,18 @@ Closed:
 
 Open:
 
+- release 1.3 is not signed off. Its release run failed `electrical` on three slew pins and one
+  load, which the ECO of this commit now buffers; the ECO's rerun on the routed database of
+  `release_1_3`, the views it writes and a full release run are still to come;
+- control mutant 94 (`rtl/dpc_trk_host_table.v:350`, bit 0 of port 1's count of held entries
+  inverted) survives release 1.3's bench, which has no test that lets port 1 hold entries and
+  then fills the table;
 - mutant 18 of `runs/mutant_tests_1_1.rst` (`rtl/dpc_trk_free_list.v:57`) survives release 1.2's
   bench in sign-off's `mutants` check (29 of 30 caught). As drawn it sits on entry 8's comparator,
   where it changes no output, so no test can catch it;
-- setup and hold of release 1.2 are met by +1.9 ps at SS and +4.1 ps at FF, so any change to the
-  RTL or the flow needs a new run and may need another ECO round;
+- setup and hold of release 1.2 are met by +1.9 ps at SS and +4.1 ps at FF in its sign-off, and
+  release 1.3's release run found +6.3 ps and +4.5 ps, so any change to the RTL or the flow needs
+  a new run and may need another ECO round;
 - release 1.1's fast timing model put the hold bound of `e_req_ready` 24.7 ps before the FF flop
   mean, while its sign-off's worst FF hold path started at that pin with +0.95 ps at 0 ps input
   delay (release 1.2's model puts it 25.6 ps before the mean); the
