@@ -219,3 +219,14 @@ every net still over 95% of the slew limit after the swaps, and every driver ove
 Liberty capacitance limit (read from the SS files), and puts a BUFx12f at SLVT at each such
 driver's output, which takes over its net. On the routed database of ``release_1_3`` it finds
 the two slew drivers and two AOI21x1 drivers of ``u_tracker.out_next_hdr[33]`` and ``[35]``.
+
+The ECO's rerun on the routed database of ``release_1_3`` (the extraction, then this ECO, in a
+copy of the build with 8 threads) found those four drivers and placed the buffers, but its
+detailed route did not converge: the first pass reached 30% with 20 markers after 7.6 minutes
+at 39 GB and made no visible progress in the 40 minutes after that, so it was stopped at 00:22.
+The route after the edits runs over the whole design, not only over the touched nets, and a
+second route of this size does not fit beside a sign-off run. The next step is to fix slew and
+load with a margin before detailed routing, in the global-route repair, so that the routed
+database needs no netlist edit, or to limit the ECO's route to the touched nets. Neither has been
+tried yet, and release 1.3 stays unsigned until one of them gives a clean release run.
+
