@@ -213,105 +213,27 @@ foreach path_end $ends {
 # SLVT, which keeps its pin shapes and so its wires.
 set slew_limit 320.0
 set slew_target [expr {0.9 * $slew_limit}]
-
-proc slow_nets {target} {
-    set nets [dict create]
-    foreach pin [get_pins -hierarchical *] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $target} {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] [$iterm getNet]
-            }
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_target} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
         }
     }
-    return $nets
 }
-
-set slow [slow_nets $slew_target]
 set slew_swaps 0
-dict for {name net} $slow {
+dict for {name net} $slow_nets {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
         incr slew_swaps [swap_flavour [$driver getInst] SL]
     }
 }
-puts "eco: [dict size $slow] nets over [format %.0f $slew_target] ps, $slew_swaps drivers to SLVT"
-
-read_parasitics
-set weak_drivers [dict create]
-dict for {name net} [slow_nets [expr {0.95 * $slew_limit}]] {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        dict set weak_drivers [[$driver getInst] getName] $driver
-    }
-}
-puts "eco: [dict size $weak_drivers] nets still over [format %.0f [expr {0.95 * $slew_limit}]] ps"
-
-# Drivers whose net is still over the slew limit less 5%, and drivers
-# with a load over their Liberty limit less 5%, are weak. The limits are read
-# from the SS files, since the timer gives no access to them. release_1_3's
-# sign-off found AOI21x1 _58797_ at 23.19 fF against 23.04 fF, and three pins
-# at up to 331 ps behind BUFx2 and BUFx3 drivers that were at SLVT already.
-proc cap_limits {files} {
-    set limits [dict create]
-    foreach file $files {
-        set handle [open $file rb]
-        set text [read $handle]
-        close $handle
-        if {[string match *.gz $file]} {
-            set text [zlib gunzip $text]
-        }
-        set starts [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text]
-        set count [expr {[llength $starts] / 2}]
-        for {set i 0} {$i < $count} {incr i} {
-            set name [string range $text {*}[lindex $starts [expr {2 * $i + 1}]]]
-            set from [lindex $starts [expr {2 * $i}] 1]
-            set to [expr {$i + 1 < $count ? [lindex $starts [expr {2 * $i + 2}] 0] : [string length $text]}]
-            if {[regexp {max_capacitance\s*:\s*([0-9.]+)} [string range $text $from $to] -> limit]} {
-                dict set limits $name $limit
-            }
-        }
-    }
-    return $limits
-}
-
-set ss_files {}
-foreach vt {LVT RVT SLVT} {
-    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz \
-                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz \
-                    SEQ_%s_%s_nldm_220123.lib} {
-        lappend ss_files $lib_dir/asap7sc7p5t_[format $family $vt SS]
-    }
-}
-set cap_limit [cap_limits $ss_files]
-
-set scene [sta::cmd_scene]
-set loaded 0
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "output"} {
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $cap_limit $master_name]} {
-        continue
-    }
-    set load [expr {1e15 * [[sta::Pin_net $pin] capacitance $scene max]}]
-    if {$load > 0.95 * [dict get $cap_limit $master_name]} {
-        dict set weak_drivers [$inst getName] $iterm
-        incr loaded
-    }
-}
-puts "eco: $loaded drivers over 95% of their capacitance limit"
-
+puts "eco: [dict size $slow_nets] nets over [format %.0f $slew_target] ps, $slew_swaps drivers to SLVT"
 
 # The global router follows every edit from here on, with the layers and
 # capacities of the global-route stage.
@@ -326,38 +248,6 @@ foreach load $loads {
     incr hold_inserts
 }
 puts "eco: $hold_inserts delay cells in front of hold misses"
-
-# Each weak driver gets a strong buffer at its output, which takes over its
-# net. A stronger size of the driver itself would change its footprint, and a
-# swap of master under incremental global routing crashed the router before.
-proc insert_behind {driver master_name prefix} {
-    global block db touched_nets new_insts
-    set net [$driver getNet]
-    set index [llength $new_insts]
-    set inner [odb::dbNet_create $block "${prefix}_net_$index"]
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_$index"]
-    $driver disconnect
-    $driver connect $inner
-    [$inst findITerm A] connect $inner
-    [$inst findITerm Y] connect $net
-    $inst setLocation {*}[[$driver getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    lappend touched_nets $net $inner
-    lappend new_insts $inst
-}
-
-# Clock nets are the tree's own and stay as they are.
-set buffered 0
-dict for {name driver} $weak_drivers {
-    set master [[$driver getInst] getMaster]
-    if {[[$driver getNet] getSigType] eq "CLOCK" || [$master isBlock] ||
-        [string match ICG* [$master getName]] || [string match clk* $name]} {
-        continue
-    }
-    insert_behind $driver BUFx12f_ASAP7_75t_SL eco_drive
-    incr buffered
-}
-puts "eco: [dict size $weak_drivers] weak drivers, $buffered buffered at their output"
 
 
 # Only the new and resized cells may move while the rows are legalized. Their

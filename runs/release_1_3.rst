@@ -227,6 +227,8 @@ at 39 GB and made no visible progress in the 40 minutes after that, so it was st
 The route after the edits runs over the whole design, not only over the touched nets, and a
 second route of this size does not fit beside a sign-off run. The next step is to fix slew and
 load with a margin before detailed routing, in the global-route repair, so that the routed
-database needs no netlist edit, or to limit the ECO's route to the touched nets. Neither has been
+database needs no netlist edit, or to limit the ECO's route to the touched nets. The buffering
+ECO is kept as ``eco/release_1_3/10_eco_weak_drivers.tcl`` (run at 0104da7), outside the flow,
+whose ECO is again the one that built ``release_1_3``. Neither has been
 tried yet, and release 1.3 stays unsigned until one of them gives a clean release run.
 

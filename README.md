@@ -20,9 +20,10 @@ build. Its release run at 346dd03 passed 24 checks, among them `bench`, `slack` 
 SS, hold +4.5 ps at FF), `coverage`, `mutants`, `drc`, `lvs` and `routing`, and failed
 `electrical`: three pins at up to 331 ps against the 320 ps slew limit and one driver at 23.19 fF
 against its 23.04 fF limit. It was stopped before `gatesim`, `ir`, `power` and `record` had
-reported (`runs/release_1_3.rst`). The threshold-voltage ECO now buffers such drivers, but its
-rerun on the routed database of `release_1_3` found the four drivers and then did not converge
-in detailed routing within 40 minutes, and was stopped. A fix of slew and load before detailed
+reported (`runs/release_1_3.rst`). A version of the threshold-voltage ECO that buffers such
+drivers (`eco/release_1_3/10_eco_weak_drivers.tcl`, outside the flow, run at 0104da7) found the
+four drivers on the routed database of `release_1_3` and then did not converge in detailed
+routing within 40 minutes, and was stopped. A fix of slew and load before detailed
 routing, or an ECO route of the touched nets alone, and a new release run are open. Until that run
 passes, the signed-off level is release 1.2 at 46c85e9, whose RTL lacks the release 1.3 mend, and
 the targets table below gives release 1.2's figures. Release 1.1 was signed off at bb6b1bb and
@@ -215,10 +216,10 @@ Closed:
 Open:
 
 - release 1.3 is not signed off. Its release run failed `electrical` on three slew pins and one
-  load. The ECO of this commit buffers such drivers, but its route over the whole design did not
-  converge on the routed database of `release_1_3` and was stopped, so `views/` still holds the
-  views written before that ECO change; a fix before detailed routing or a route of the touched
-  nets alone, new views and a full release run are still to come;
+  load. The ECO in `eco/release_1_3/` buffers such drivers, but its route over the whole design
+  did not converge on the routed database of `release_1_3` and was stopped, so the flow keeps
+  the ECO that wrote `views/`; a fix before detailed routing or a route of the touched nets
+  alone, new views and a full release run are still to come;
 - control mutant 94 (`rtl/dpc_trk_host_table.v:350`, bit 0 of port 1's count of held entries
   inverted) survives release 1.3's bench, which has no test that lets port 1 hold entries and
   then fills the table;
@@ -319,5 +320,6 @@ placement reruns when the content of its inputs changes, not their dates.
 | `scripts/` | floorplan check, clock and cell-share measurements, bump feed points, layout picture |
 | `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of releases 1.1 and 1.2, the bump feed points and the pending list |
 | `eco/eco1/` | the host-table ECO on release 1.0's database (patches and scripts, run at a4728fc, outside the build and CI) |
+| `eco/release_1_3/` | a threshold-voltage ECO that also buffers weak drivers (run at 0104da7, outside the build and CI; its route did not converge) |
 | `views/` | the hand-off views of the routed block |
 | `runs/` | the run table, sign-off figures and a record of each run that decided something |
