@@ -214,7 +214,8 @@ count shows. The run was stopped at 23:34, before ``gatesim``, ``ir``, ``power``
 The three slew pins sit on two nets whose drivers (BUFx2 and BUFx3) were at SLVT already, so the
 ECO's slew step, which only swaps the flavour, could not help them, and its capacitance limits
 were not checked at all. The flow's own report after the ECO
-(``build/flow/reports/10_eco_drv.rpt``) listed the same three slew pins. The ECO now also takes
+(``build/flow/reports/10_eco_drv.rpt``) listed the same three slew pins. A version of the ECO
+(below) also takes
 every net still over 95% of the slew limit after the swaps, and every driver over 95% of its
 Liberty capacitance limit (read from the SS files), and puts a BUFx12f at SLVT at each such
 driver's output, which takes over its net. On the routed database of ``release_1_3`` it finds

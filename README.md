@@ -318,7 +318,7 @@ placement reruns when the content of its inputs changes, not their dates.
 | `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | floorplan check, clock and cell-share measurements, bump feed points, layout picture |
-| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of releases 1.1 and 1.2, the bump feed points and the pending list |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of releases 1.1 to 1.3, the bump feed points and the pending list |
 | `eco/eco1/` | the host-table ECO on release 1.0's database (patches and scripts, run at a4728fc, outside the build and CI) |
 | `eco/release_1_3/` | a threshold-voltage ECO that also buffers weak drivers (run at 0104da7, outside the build and CI; its route did not converge) |
 | `views/` | the hand-off views of the routed block |
