@@ -46,9 +46,12 @@ set_routing_alpha -clock_nets $clock_routing_alpha
 
 global_route -congestion_report_file $flow_build/reports/9_congestion.rpt -verbose
 
-# repair on routed parasitics
+# repair on routed parasitics. Besides the slew margin, loads keep 20% below
+# each driver's Liberty capacitance limit: detailed routing added up to 1% to
+# the global-route load of an AOI21x1 and took it over its 23.04 fF limit
+# (run release_1_3).
 estimate_parasitics -global_routing
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/9_congestion_design.rpt
@@ -70,6 +73,16 @@ repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/9_congestion_timing.rpt
+
+# Timing repair sizes and buffers without the margins above, and after it
+# three pins behind SLVT buffers reached 331 ps against the 320 ps slew limit
+# once routed (run release_1_3), where the ECO's only remedy, SLVT, was
+# spent. A second design repair on the new estimates puts the margins back.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/reports/9_congestion_final.rpt
 check_placement -verbose
 
 # ASAP7 has no antenna rules, so this finds nothing, but it stays in the
