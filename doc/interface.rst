@@ -771,9 +771,12 @@ consecutive cycles are adjacent, so an output can stay high for several cycles, 
 controller counts the cycles in which it is high, not its rising edges. The pulse for an error
 found by the check comes five cycles after the cycle in which the TLP's last beat was accepted
 (for a TLP closed by a first beat, that beat). The pulse for error bit 3 follows the lookup at the
-gate instead. ``ras_contained[p]`` equals ``w_contain[p]``. ``ras_irq`` is high while any port has
-TRIGGER_STATUS and INT_EN both set. It is registered and follows both bits one cycle later, so with
-INT_EN set it rises and falls in the same cycle as ``w_contain[p]``.
+gate instead. That lookup comes once every TLP that entered the buffer before the completion has
+passed the gate, so behind a full buffer the pulse can come well over a hundred cycles after the
+completion's last beat, even with ``e_req_ready`` high throughout. ``ras_contained[p]`` equals
+``w_contain[p]``. ``ras_irq`` is high while any port has TRIGGER_STATUS and INT_EN both set. It
+is registered and follows both bits one cycle later, so with INT_EN set it rises and falls in the
+same cycle as ``w_contain[p]``.
 
 Resets
 ------

@@ -375,6 +375,11 @@ package dpc_model_pkg;
     longint stall_mark = 0;
     bit lookup = 0;
     bit optional = 0;
+    // A lookup's error is found at the gate, after every TLP that entered the buffer before its
+    // completion. Cycles in which e_req carries a beat of such a TLP do not count to its age.
+    int behind = 0;
+    longint ahead_cycles = 0;
+    bit passed = 0;
   endclass
 
   // a software trigger whose race with arriving TLPs leaves the mark open
@@ -638,6 +643,7 @@ package dpc_model_pkg;
           item.t_from = now;
           item.stall_mark = stall_cycles;
           item.lookup = lookup;
+          item.behind = ereq_index + 1;
           item.optional = optional;
           pulses.push_back(item);
           bench_note($sformatf("expect pulse %0d", s));
@@ -865,6 +871,15 @@ package dpc_model_pkg;
         bench_fail($sformatf("e_req: payload dword %0d is %08h, expected %08h for %s", diff,
                              obs.payload[diff], item.tlp.payload[diff], item.tlp.describe()));
       if (item.window) record_window(item, 1);
+
+      // The first TLP from behind a lookup's completion has left e_req: its beats were not ahead.
+      foreach (pulses[i]) begin
+        if (pulses[i].lookup && !pulses[i].passed && item.index >= pulses[i].behind) begin
+          pulses[i].passed = 1;
+          pulses[i].ahead_cycles = pulses[i].ahead_cycles - obs.beats;
+          if (pulses[i].ahead_cycles < 0) pulses[i].ahead_cycles = 0;
+        end
+      end
 
       // notify the other side of the bench
       if (item.kind == CLASS_MRD) mrd_released(item, obs);
@@ -1467,8 +1482,11 @@ package dpc_model_pkg;
 
     // ------------------------------------------------------------------
     // RAS pulses, one call per cycle
-    function void ras_cycle(bit [2:0] seen, bit stalled);
+    function void ras_cycle(bit [2:0] seen, bit stalled, bit moving);
       if (stalled) stall_cycles++;
+      if (moving) begin
+        foreach (pulses[i]) if (pulses[i].lookup && !pulses[i].passed) pulses[i].ahead_cycles++;
+      end
       for (int s = 0; s < 3; s++) begin
         if (seen[s]) ras_pulse(s);
       end
@@ -1500,6 +1518,9 @@ package dpc_model_pkg;
         bench_fail($sformatf("ras pulse of severity %0d with no error", s));
         return;
       end
+      if (pulses[pick].lookup)
+        bench_note($sformatf("lookup pulse %0d cycles after its completion, %0d of them stalled and %0d carrying TLPs ahead",
+                             now - pulses[pick].t_from, stall_cycles - pulses[pick].stall_mark, pulses[pick].ahead_cycles));
       if (!pulses[pick].lookup) begin
         int delay = int'(now - pulses[pick].t_from);
         if (!pulse_delay_known) begin
@@ -1517,7 +1538,7 @@ package dpc_model_pkg;
       for (int i = pulses.size() - 1; i >= 0; i--) begin
         pulse_exp item = pulses[i];
         longint age = now - item.t_from;
-        if (item.lookup) age = age - (stall_cycles - item.stall_mark);
+        if (item.lookup) age = age - (stall_cycles - item.stall_mark) - item.ahead_cycles;
         if (age > (item.lookup ? 120 : 24)) begin
           if (!item.optional)
             bench_fail($sformatf("ras pulse of severity %0d missing for an error at cycle %0d", item.severity,

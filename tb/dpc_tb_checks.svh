@@ -146,7 +146,8 @@
     check_streams();
     remember_streams();
     check_containment();
-    model.ras_cycle({ras_err_fatal, ras_err_nonfatal, ras_err_cor}, e_req_valid && !e_req_ready);
+    model.ras_cycle({ras_err_fatal, ras_err_nonfatal, ras_err_cor}, e_req_valid && !e_req_ready,
+                    e_req_valid && e_req_ready);
     model.host_holds_update(!w_in_valid && !win_open_pending);
     if (e_scpl_valid && !e_scpl_ready) scpl_stall_cycles++;
     if (host_firm_last >= HOST_ENTRIES && e_hreq_ready)
