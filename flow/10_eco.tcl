@@ -59,114 +59,10 @@ read_parasitics
 
 report_slack before
 
-# The resizer could not work on the routed database: repair_timing crashed in
-# the global router's callback on its first resized cell, and with incremental
-# global routing it stopped on routed nets (RSZ-0074). The repair is a swap of
-# threshold voltage instead. The three flavours share every pin shape, so no
-# wire changes and the extracted parasitics stay valid. Cells on setup misses
-# at SS go to SLVT. Cells on hold misses at FF go to RVT where their setup
-# slack allows, the launching scan flop too, since a shift path from QN to SI
-# often has no other cell (final_6b missed hold by 5.9 ps on one).
-proc swap_flavour {inst flavour} {
-    set master [$inst getMaster]
-    if {![regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour" name]} {
-        return 0
-    }
-    if {$name eq [$master getName]} {
-        return 0
-    }
-    set new_master [[ord::get_db] findMaster $name]
-    if {$new_master eq "NULL"} {
-        return 0
-    }
-    $inst swapMaster $new_master
-    return 1
-}
-
-# Returns the driver pins and database instances on the data part of a path.
-# The path's pins run from the endpoint back to the clock port, so the list
-# ends at the launching register, port or macro.
-# With a launch of 1 the launching scan flop comes last in the list.
-proc path_cells {path_end {launch 0}} {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} {
-            break
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
-            if {[$pin is_driver]} {
-                if {$launch && [string match SDFH* [$master getName]]} {
-                    lappend cells [list $pin $inst]
-                }
-                break
-            }
-            continue
-        }
-        if {[$pin is_driver]} {
-            lappend cells [list $pin $inst]
-        }
-    }
-    return $cells
-}
-
-set setup_swaps 0
-# Timing is updated from the parasitics again in every round: the incremental
-# update after many swaps read -417 ps at SS for a database that reads +1.0 ps
-# in a fresh session. Paths within 5 ps of a miss are taken too, and up to 20
-# rounds: in the first layout of commit c856384 each round after the first
-# found only two or three cells left to swap, and ten rounds ended 19.7 ps short.
-set setup_margin 5.0
-for {set round 0} {$round < 20} {incr round} {
-    read_parasitics
-    set worst [sta::worst_slack -max -scene slow]
-    set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        break
-    }
-    # Paths are read before any swap, since a timing update frees them.
-    set cells {}
-    foreach path_end $ends {
-        lappend cells {*}[path_cells $path_end]
-    }
-    set swapped 0
-    foreach cell $cells {
-        incr swapped [swap_flavour [lindex $cell 1] SL]
-    }
-    incr setup_swaps $swapped
-    puts [format "eco: setup round %d, %d paths under %.1f ps, worst %.1f ps, %d cells to SLVT" $round \
-        [llength $ends] $setup_margin $worst $swapped]
-    if {$swapped == 0} {
-        break
-    }
-}
-puts "eco: $setup_swaps cells to SLVT for setup"
-
-set hold_swaps 0
-for {set round 0} {$round < 10} {incr round} {
-    read_parasitics
-    set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        break
-    }
-    set cells {}
-    foreach path_end $ends {
-        lappend cells {*}[path_cells $path_end 1]
-    }
-    set swapped 0
-    foreach cell $cells {
-        lassign $cell output inst
-        if {[get_property $output slack_max] > 40.0} {
-            incr swapped [swap_flavour $inst R]
-        }
-    }
-    incr hold_swaps $swapped
-    if {$swapped == 0} {
-        break
-    }
-}
-puts "eco: $hold_swaps cells to RVT for hold"
+# threshold-voltage swaps for setup at SS and hold at FF (flow/eco_swaps.tcl)
+source [file join [file dirname [info script]] eco_swaps.tcl]
+setup_swap_rounds eco
+hold_swap_rounds eco
 
 # Edits that change the netlist follow, and their nets are routed again:
 # delay cells where a hold miss has no cell to slow (the scan input of
@@ -248,6 +144,118 @@ foreach load $loads {
     incr hold_inserts
 }
 puts "eco: $hold_inserts delay cells in front of hold misses"
+
+# A global-route estimate can put a long net far below its routed slew (172 ps
+# against 328 ps on one net of 157 um behind a BUFx3), and SLVT is then the
+# only remedy that keeps the wires. A net still over 95% of the slew limit
+# once its driver is at SLVT gets a larger buffer of the same flavour as
+# driver, in the free sites beside it, so that no other cell moves; its nets
+# are routed again below.
+proc nets_over {target} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $target} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# The free span of the row around an instance, with the row's origin and site
+# width.
+proc free_span {inst} {
+    global block
+    set box [$inst getBBox]
+    set span {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+            set span [list [$row_box xMin] [$row_box xMax] [$row_box xMin] [[$row getSite] getWidth]]
+        }
+    }
+    if {![llength $span]} {
+        return {}
+    }
+    lassign $span left right origin site_width
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+            continue
+        }
+        if {[$other_box xMax] <= [$box xMin] && [$other_box xMax] > $left} {
+            set left [$other_box xMax]
+        }
+        if {[$other_box xMin] >= [$box xMax] && [$other_box xMin] < $right} {
+            set right [$other_box xMin]
+        }
+    }
+    return [list $left $right $origin $site_width]
+}
+
+set buffer_sizes {BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+read_parasitics
+set weak_nets [nets_over [expr {0.95 * $slew_limit}]]
+set resized 0
+dict for {name net} $weak_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_SL$} $master_name -> size]} {
+        puts "eco: net $name stays over [format %.0f [expr {0.95 * $slew_limit}]] ps, its driver [$inst getName] ($master_name) is no SLVT buffer"
+        continue
+    }
+    set span [free_span $inst]
+    if {![llength $span]} {
+        continue
+    }
+    lassign $span left right origin site_width
+    set box [$inst getBBox]
+    set done 0
+    foreach bigger [lreverse [lrange $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}] end]] {
+        set new_master [$db findMaster ${bigger}_ASAP7_75t_SL]
+        set width [$new_master getWidth]
+        if {$right - $left < $width} {
+            continue
+        }
+        set x [expr {min([$box xMin], $right - $width)}]
+        set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+        if {$x < $left} {
+            set x [expr {$x + $site_width}]
+        }
+        if {$x + $width > $right} {
+            continue
+        }
+        $inst swapMaster $new_master
+        $inst setLocation $x [$box yMin]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend touched_nets [$iterm getNet]
+            }
+        }
+        lappend new_insts $inst
+        puts "eco: net $name over [format %.0f [expr {0.95 * $slew_limit}]] ps, driver [$inst getName] from $master_name to ${bigger}_ASAP7_75t_SL"
+        incr resized
+        set done 1
+        break
+    }
+    if {!$done} {
+        puts "eco: net $name stays over [format %.0f [expr {0.95 * $slew_limit}]] ps, no larger buffer fits beside [$inst getName]"
+    }
+}
+puts "eco: [dict size $weak_nets] nets over [format %.0f [expr {0.95 * $slew_limit}]] ps after the swaps, $resized drivers resized"
 
 
 # Only the new and resized cells may move while the rows are legalized. Their

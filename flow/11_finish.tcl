@@ -1,7 +1,7 @@
 # Fill, final checks, final database, DEF, netlist and GDS
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $flow_build/10_eco.odb
+read_db $flow_build/10_retime.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set results $flow_build/results

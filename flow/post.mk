@@ -23,13 +23,19 @@ $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/9_grt.odb flow/10_drt.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_route.log flow/10_drt.tcl
 
 # timing ECO on extracted parasitics
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_route.odb flow/10_extract.tcl flow/10_eco.tcl $(POST_SDC)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_route.odb flow/10_extract.tcl flow/10_eco.tcl flow/eco_swaps.tcl $(POST_SDC)
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_extract.log flow/10_extract.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_eco.log flow/10_eco.tcl
 
 # fill, final database, netlist and GDS; sign-off reads the synthesized
 # netlist from the same folder
-$(POST_RESULTS)/6_final.odb: $(FLOW_BUILD)/10_eco.odb flow/11_finish.tcl
+# The ECO's route can reroute far more than the edited nets, so the ECO's
+# database is extracted again and its timing repaired once more by swaps
+$(FLOW_BUILD)/10_retime.odb: $(FLOW_BUILD)/10_eco.odb flow/10_extract.tcl flow/10_retime.tcl flow/eco_swaps.tcl $(POST_SDC)
+	EXTRACT_STAGE=10_eco FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_extract_eco.log flow/10_extract.tcl
+	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_retime.log flow/10_retime.tcl
+
+$(POST_RESULTS)/6_final.odb: $(FLOW_BUILD)/10_retime.odb flow/11_finish.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/11_finish.log flow/11_finish.tcl
 
 $(POST_RESULTS)/6_final.gds $(POST_RESULTS)/6_final.v: $(POST_RESULTS)/6_final.odb
@@ -72,11 +78,11 @@ flow-stitch: $(FLOW_BUILD)/7_stitch.odb
 flow-cts: $(FLOW_BUILD)/8_cts.odb
 flow-grt: $(FLOW_BUILD)/9_grt.odb
 flow-route: $(FLOW_BUILD)/10_route.odb
-flow-eco: $(FLOW_BUILD)/10_eco.odb
+flow-eco: $(FLOW_BUILD)/10_retime.odb
 flow-finish: $(POST_RESULTS)/6_final.odb $(POST_RESULTS)/1_synth.v
 flow-views: $(POST_VIEWS)/waterbuck_dpc_slow.lib $(POST_VIEWS)/waterbuck_dpc_fast.lib $(POST_VIEWS)/waterbuck_dpc.lef \
     $(POST_VIEWS)/waterbuck_dpc_func.sdc $(POST_VIEWS)/waterbuck_dpc_shift.sdc
 
 flow-post-clean:
 	rm -rf $(POST_RESULTS) $(POST_VIEWS) $(FLOW_BUILD)/7_stitch.odb $(FLOW_BUILD)/8_cts.odb \
-	    $(FLOW_BUILD)/9_grt.odb $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_eco.odb
+	    $(FLOW_BUILD)/9_grt.odb $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_retime.odb
