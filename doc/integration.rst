@@ -10,8 +10,8 @@ reset and scan pins on the south edge.
 
 Ports and registers are specified in the interface specification. These notes give what chip
 integration must provide and what it can rely on. The layout, timing and test figures are those
-of release 1.3, from run ``release_1_3`` (``make views`` of commit 97be60c's RTL and flow from an
-empty build in a clean clone), whose routed database wrote the views in ``views/``. The points
+of release 1.3, from run ``release_1_3b`` (``make views`` of commit 5462242's RTL and flow from an
+empty build), whose routed database wrote the views in ``views/``. The points
 that are still open for integration are listed at the end.
 
 Outline and placement
@@ -269,7 +269,7 @@ Timing models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``views/waterbuck_dpc_slow.lib`` (SS, 0.63 V, 100 C) and ``views/waterbuck_dpc_fast.lib`` (FF,
-0.77 V, 0 C) are models of the routed block of ``release_1_3`` with its extracted parasitics. Both
+0.77 V, 0 C) are models of the routed block of ``release_1_3b`` with its extracted parasitics. Both
 define the cell ``waterbuck_dpc``. They are meant to be used this way:
 
 - One corner per timing session. The slow model goes into the setup session and the fast model
@@ -279,19 +279,21 @@ define the cell ``waterbuck_dpc``. They are meant to be used this way:
 - The arcs count no driving cell. The models were written with the outside drivers of the
   constraints held back, so the chip's own drivers and nets are timed by the chip's analysis. The
   input capacitance of each pin is in the model. Among the signal inputs the largest at SS is
-  25.2 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. No other
+  25.5 fF on ``w_out_ready``, and the transaction layer's driver must be sized for it. No other
   west input takes more than 4.1 fF. On the east edge the completion tag bits
-  ``e_cpl_hdr[79:72]`` take 7.7 to 21.8 fF, and no other east input takes more than 8.8 fF
-  (``e_hreq_valid``, with ``e_req_ready`` at 8.6 fF). The fabric agent's drivers must be sized for
+  ``e_cpl_hdr[79:72]`` take 7.6 to 21.4 fF, and no other east input takes more than 9.0 fF
+  (``e_hreq_valid``, with ``e_req_ready`` at 8.7 fF). The fabric agent's drivers must be sized for
   these pins.
 - The block's clock tree is inside the model. Every arc is referenced to the ``clk`` or ``pclk``
   pin and includes the insertion delay from the pin to the register, with no source latency. The
   chip's analysis propagates its own tree up to the pin and must not add the block's insertion
-  again. The models record the tree as a clock path from the pin of 213.1 to 308.2 ps at SS and
-  156.9 to 228.1 ps at FF for ``clk``, and 64.7 to 80.0 ps at SS and 45.7 to 51.4 ps at FF for
+  again. The models record the tree as a clock path from the pin of 213.0 to 309.0 ps at SS and
+  156.6 to 228.2 ps at FF for ``clk``, and 64.7 to 80.1 ps at SS and 45.7 to 51.7 ps at FF for
   ``pclk``.
 
-The worst constraints and delays of the ``release_1_3`` models are below. The clock-to-output
+The figures of this section and the next are printed by ``scripts/integration_figures.py``
+(arguments: the slow and fast models and the slow and fast clock summaries). The worst
+constraints and delays of the ``release_1_3b`` models are below. The clock-to-output
 delays are read at the outside load of the budgets plus the output pin's own capacitance in the
 model, since a chip timer adds the two:
 
@@ -303,46 +305,46 @@ model, since a chip timer adds the two:
      - FF (ps)
      - Worst pin
    * - setup of ``w_out_ready``
-     - 129.1
-     - 68.8
+     - 127.6
+     - 67.3
      -
    * - setup of the other ``w_*`` inputs
-     - -32.3
-     - -73.3
+     - -33.9
+     - -74.0
      - ``w_in_data[209]``
    * - setup of ``e_req_ready``
      - 60.1
-     - 20.9
+     - 21.2
      -
    * - setup of the other ``e_*`` inputs
-     - 18.1
-     - -32.7
+     - 24.9
+     - -27.9
      - ``e_scpl_ready``
    * - hold of a ``clk`` input
-     - 203.9
-     - 156.2
+     - 201.1
+     - 157.4
      - ``w_out_ready`` (SS), ``e_req_ready`` (FF)
    * - clock to a ``w_*`` output, 4 fF
-     - 371.4 to 616.1
-     - 250.6 to 394.8
+     - 371.8 to 617.5
+     - 251.1 to 394.6
      - ``w_in_ready``
    * - clock to an ``e_*`` output, 10 fF
-     - 369.9 to 585.6
-     - 247.5 to 389.0
-     - ``e_req_data[247]`` (SS), ``e_req_data[173]`` (FF)
+     - 369.8 to 584.0
+     - 247.4 to 392.6
+     - ``e_req_data[247]`` (SS), ``e_req_data[89]`` (FF)
    * - clock to a ``ras_*`` output, 10 fF
-     - 400.6 to 551.1
-     - 264.4 to 356.7
+     - 402.1 to 550.6
+     - 265.5 to 356.7
      - ``ras_contained[1]``
    * - clock to an ``apb_*`` output, 10 fF
-     - 204.1 to 358.3
-     - 118.2 to 195.8
+     - 204.7 to 359.3
+     - 118.8 to 196.4
      - ``apb_pslverr``
 
 Clock insertion that the neighbours must match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock summaries of ``release_1_3`` (``views/waterbuck_dpc_slow_clocks.txt`` and
+The clock summaries of ``release_1_3b`` (``views/waterbuck_dpc_slow_clocks.txt`` and
 ``views/waterbuck_dpc_fast_clocks.txt``) give these arrivals after the clock pins, on extracted
 parasitics and midway between the early and the late arrival:
 
@@ -353,20 +355,20 @@ parasitics and midway between the early and the late arrival:
      - SS min, mean, max (ps)
      - FF min, mean, max (ps)
    * - 12,059 ``clk`` flops
-     - 233.6, 262.8, 289.7
-     - 166.7, 191.2, 214.1
+     - 233.6, 263.2, 290.6
+     - 166.4, 191.6, 214.4
    * - 34 SRAM clock pins
-     - 230.2, 255.9, 268.5
-     - 166.9, 184.6, 201.4
+     - 230.1, 256.5, 270.7
+     - 166.8, 185.2, 202.3
    * - 78 ``pclk`` flops
-     - 102.3, 106.2, 109.1
-     - 62.1, 63.7, 65.3
+     - 102.3, 106.3, 109.2
+     - 62.2, 63.8, 65.6
 
 The flop mean is the insertion that the neighbours' trees must match. A neighbour whose port
-registers are clocked 262.8 ps after the block's ``clk`` pin at SS, or 191.2 ps at FF, sees exactly
+registers are clocked 263.2 ps after the block's ``clk`` pin at SS, or 191.6 ps at FF, sees exactly
 the budgets above.
 
-The windows below are worked out from the worst arcs of the ``release_1_3`` models, with the minimum
+The windows below are worked out from the worst arcs of the ``release_1_3b`` models, with the minimum
 delays of 0 ps and the clock uncertainty (27 ps setup, 8 ps hold) counted once more on top of the
 models. For a neighbour's clock that arrives at its port registers L after the block's ``clk``
 pin, each kind of port path gives one bound:
@@ -378,7 +380,7 @@ pin, each kind of port path gives one bound:
 - setup at the neighbour: L is at least the longest clock to output plus the output budget and
   27 ps, less 909 ps
 
-For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 129.1 - 27 = 392.9 ps. The scan
+For example, the setup of ``w_out_ready`` at SS gives 909 - 360 - 127.6 - 27 = 394.4 ps. The scan
 ports carry nothing in the functional mode, so they are left out. Taking the tightest bound at each
 end over every other ``clk`` port, the neighbour's clock may arrive within these windows, measured
 from the block's ``clk`` pin:
@@ -392,22 +394,23 @@ from the block's ``clk`` pin:
      - Latest (ps)
      - Set by
    * - SS
-     - 211.9
+     - 209.1
      - hold of ``w_out_ready``
-     - 361.9
+     - 361.8
      - hold at the neighbour, from ``e_req_prefix[31]``
    * - FF
-     - 164.2
+     - 165.4
      - hold of ``e_req_ready``
-     - 239.5
+     - 239.4
      - hold at the neighbour, from ``e_req_prefix[31]``
 
-The SS mean of 262.8 ps lies 50.9 ps inside the early end of its window and 99.1 ps inside the
-late end. The FF mean of 191.2 ps lies 27.0 ps inside the early end and 48.3 ps inside the late
+The SS mean of 263.2 ps lies 54.1 ps inside the early end of its window and 98.6 ps inside the
+late end. The FF mean of 191.6 ps lies 26.2 ps inside the early end and 47.8 ps inside the late
 end, so the FF window is the narrower one to meet, and its early end is the tightest bound. The
 early end is nearer the mean than in release 1.0, whose models left 66.5 ps at SS and 31.6 ps at
 FF, because the largest hold constraints (now on ``w_out_ready`` at SS and ``e_req_ready`` at FF)
-grew by more than the flop mean did. Release 1.2's models left 46.8 ps and 25.6 ps. A neighbour
+grew by more than the flop mean did. Release 1.2's models left 46.8 ps and 25.6 ps, and those of release 1.3's first layout
+(``release_1_3``) 50.9 ps and 27.0 ps. A neighbour
 that is faster than the window at FF must add delay on its side of the inputs.
 
 Resets
@@ -621,7 +624,7 @@ Test
 
 Scan is full scan with 16 chains. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``, so no
 chain crosses a clock domain. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAM
-macros are not on the chains. The scan chain table of ``release_1_3`` (``make views``) gives the
+macros are not on the chains. The scan chain table of ``release_1_3b`` (``make views``) gives the
 chains as stitched:
 
 .. list-table::
@@ -652,7 +655,7 @@ In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` i
 pin: it selects the scan input of every flop and also opens every clock gate, and it must be low
 in functional operation. The block has no separate test-mode pin, and the resets need no test
 control, because the reset synchronizers are ordinary scan flops and every reset is synchronous.
-A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_3`` the scan shift
+A load of the longest chain takes 804 shift cycles, 8.04 us. In ``release_1_3b`` the scan shift
 simulation (``make scan_test``) passed a flush and a load through every chain on the final
 netlist, 32 of 32 with no errors. Capture with test patterns was neither generated nor timed
 beyond the functional mode.
@@ -798,7 +801,7 @@ Open points
   ``u_check.s2_hdr[78]``). In release 1.1 the worst FF hold path started at the ``e_req_ready``
   pin, with +0.95 ps at 0 ps input delay, while that release's fast model put the pin's hold
   bound 24.7 ps before the FF mean. The difference was not explained. In release 1.3 the same
-  bound sets the FF early end of the window above, 27.0 ps before the mean.
+  bound sets the FF early end of the window above, 26.2 ps before the mean.
 - A mirrored placement (MY) was not built or checked, and the abstract does not allow it.
 - How the bumps, the package and the chip supply share the remaining drop is not analysed here.
 - Capture with test patterns and an ATPG coverage figure do not exist.

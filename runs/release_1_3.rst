@@ -233,3 +233,5 @@ ECO is kept as ``eco/release_1_3/10_eco_weak_drivers.tcl`` (run at 0104da7), out
 whose ECO is again the one that built ``release_1_3``. Neither has been
 tried yet, and release 1.3 stays unsigned until one of them gives a clean release run.
 
+The flow's ECO later gained an in-place resize of such drivers and a retiming stage after its
+route, and the buffering ECO was removed (``runs/release_1_3b.rst``).

@@ -1,445 +1,0 @@
-# Not in the flow: flow/10_eco.tcl with a step that buffers weak drivers (run at 0104da7; its
-# detailed route did not converge on the routed database of release_1_3, runs/release_1_3.rst)
-# To run it, copy it over flow/10_eco.tcl.
-# Timing ECO on the routed database against extracted parasitics at both
-# corners
-source [file join [file dirname [info script]] settings.tcl]
-
-read_db $flow_build/10_route.odb
-set block [ord::get_db_block]
-file mkdir $flow_build/reports $flow_build/post_tmp
-
-define_corners slow fast
-set lib_dir $platform_dir/lib/NLDM
-foreach {corner suffix} {slow SS fast FF} {
-    foreach vt {LVT RVT SLVT} {
-        foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz \
-                        OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz \
-                        SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $vt $suffix]
-        }
-    }
-    foreach macro $macro_masters {
-        read_liberty -corner $corner $lib_dir/$macro.lib
-    }
-}
-
-# The kit has one set of extraction rules, so the same parasitics serve both
-# corners, read with -corner for each (one read left the fast corner's hold
-# 6 ps off elsewhere).
-proc read_parasitics {} {
-    global flow_build
-    foreach corner {slow fast} {
-        read_spef -corner $corner $flow_build/post_tmp/10_route.spef
-    }
-}
-
-proc report_slack {stage} {
-    set misses 0
-    foreach corner {slow fast} {
-        set setup [sta::worst_slack -max -scene $corner]
-        set hold [sta::worst_slack -min -scene $corner]
-        puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $stage $corner \
-            $setup [sta::total_negative_slack -max -scene $corner] \
-            $hold [sta::total_negative_slack -min -scene $corner]]
-        if {$setup < 0 || $hold < 0} {
-            incr misses
-        }
-    }
-    return $misses
-}
-
-# The SDC comes after the parasitics, so that the port budgets count from the
-# mean clock arrival on them. Read before, the reference register was the
-# estimates' and ended 63 ps after the routed mean.
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/waterbuck_dpc_func.sdc
-unset_case_analysis [get_ports scan_en]
-
-# The SDC's port loads are timed right only once the parasitics are read again.
-read_parasitics
-
-report_slack before
-
-# The resizer could not work on the routed database: repair_timing crashed in
-# the global router's callback on its first resized cell, and with incremental
-# global routing it stopped on routed nets (RSZ-0074). The repair is a swap of
-# threshold voltage instead. The three flavours share every pin shape, so no
-# wire changes and the extracted parasitics stay valid. Cells on setup misses
-# at SS go to SLVT. Cells on hold misses at FF go to RVT where their setup
-# slack allows, the launching scan flop too, since a shift path from QN to SI
-# often has no other cell (final_6b missed hold by 5.9 ps on one).
-proc swap_flavour {inst flavour} {
-    set master [$inst getMaster]
-    if {![regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour" name]} {
-        return 0
-    }
-    if {$name eq [$master getName]} {
-        return 0
-    }
-    set new_master [[ord::get_db] findMaster $name]
-    if {$new_master eq "NULL"} {
-        return 0
-    }
-    $inst swapMaster $new_master
-    return 1
-}
-
-# Returns the driver pins and database instances on the data part of a path.
-# The path's pins run from the endpoint back to the clock port, so the list
-# ends at the launching register, port or macro.
-# With a launch of 1 the launching scan flop comes last in the list.
-proc path_cells {path_end {launch 0}} {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} {
-            break
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
-            if {[$pin is_driver]} {
-                if {$launch && [string match SDFH* [$master getName]]} {
-                    lappend cells [list $pin $inst]
-                }
-                break
-            }
-            continue
-        }
-        if {[$pin is_driver]} {
-            lappend cells [list $pin $inst]
-        }
-    }
-    return $cells
-}
-
-set setup_swaps 0
-# Timing is updated from the parasitics again in every round: the incremental
-# update after many swaps read -417 ps at SS for a database that reads +1.0 ps
-# in a fresh session. Paths within 5 ps of a miss are taken too, and up to 20
-# rounds: in the first layout of commit c856384 each round after the first
-# found only two or three cells left to swap, and ten rounds ended 19.7 ps short.
-set setup_margin 5.0
-for {set round 0} {$round < 20} {incr round} {
-    read_parasitics
-    set worst [sta::worst_slack -max -scene slow]
-    set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        break
-    }
-    # Paths are read before any swap, since a timing update frees them.
-    set cells {}
-    foreach path_end $ends {
-        lappend cells {*}[path_cells $path_end]
-    }
-    set swapped 0
-    foreach cell $cells {
-        incr swapped [swap_flavour [lindex $cell 1] SL]
-    }
-    incr setup_swaps $swapped
-    puts [format "eco: setup round %d, %d paths under %.1f ps, worst %.1f ps, %d cells to SLVT" $round \
-        [llength $ends] $setup_margin $worst $swapped]
-    if {$swapped == 0} {
-        break
-    }
-}
-puts "eco: $setup_swaps cells to SLVT for setup"
-
-set hold_swaps 0
-for {set round 0} {$round < 10} {incr round} {
-    read_parasitics
-    set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        break
-    }
-    set cells {}
-    foreach path_end $ends {
-        lappend cells {*}[path_cells $path_end 1]
-    }
-    set swapped 0
-    foreach cell $cells {
-        lassign $cell output inst
-        if {[get_property $output slack_max] > 40.0} {
-            incr swapped [swap_flavour $inst R]
-        }
-    }
-    incr hold_swaps $swapped
-    if {$swapped == 0} {
-        break
-    }
-}
-puts "eco: $hold_swaps cells to RVT for hold"
-
-# Edits that change the netlist follow, and their nets are routed again:
-# delay cells where a hold miss has no cell to slow (the scan input of
-# u_pwb.u_desc.g_entry[93].value[5] missed by 5.9 ps in final_6b, fed straight
-# from the previous flop), and larger drivers where the extracted slew is over
-# the limit (36 scan-enable pins at SS in final_6b).
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set touched_nets {}
-set new_insts {}
-
-# Returns a new net and instance of a master in front of a load pin, placed at
-# the load.
-proc insert_in_front {load master_name prefix} {
-    global block db touched_nets new_insts
-    set driver_net [$load getNet]
-    set index [llength $new_insts]
-    set net [odb::dbNet_create $block "${prefix}_net_$index"]
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_$index"]
-    [$inst findITerm A] connect $driver_net
-    $load disconnect
-    $load connect $net
-    [$inst findITerm Y] connect $net
-    $inst setLocation {*}[[$load getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    lappend touched_nets $driver_net $net
-    lappend new_insts $inst
-    return $inst
-}
-
-read_parasitics
-set hold_master HB2xp67_ASAP7_75t_R
-set hold_inserts 0
-set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-set loads {}
-foreach path_end $ends {
-    set pin [$path_end pin]
-    if {[get_property $pin slack_max] > 60.0} {
-        lappend loads [sta::sta_to_db_pin $pin]
-    }
-}
-
-# Slew over the limit less a 10% margin: the driver of each such net goes to
-# SLVT, which keeps its pin shapes and so its wires.
-set slew_limit 320.0
-set slew_target [expr {0.9 * $slew_limit}]
-
-proc slow_nets {target} {
-    set nets [dict create]
-    foreach pin [get_pins -hierarchical *] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $target} {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] [$iterm getNet]
-            }
-        }
-    }
-    return $nets
-}
-
-set slow [slow_nets $slew_target]
-set slew_swaps 0
-dict for {name net} $slow {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        incr slew_swaps [swap_flavour [$driver getInst] SL]
-    }
-}
-puts "eco: [dict size $slow] nets over [format %.0f $slew_target] ps, $slew_swaps drivers to SLVT"
-
-read_parasitics
-set weak_drivers [dict create]
-dict for {name net} [slow_nets [expr {0.95 * $slew_limit}]] {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        dict set weak_drivers [[$driver getInst] getName] $driver
-    }
-}
-puts "eco: [dict size $weak_drivers] nets still over [format %.0f [expr {0.95 * $slew_limit}]] ps"
-
-# Drivers whose net is still over the slew limit less 5%, and drivers
-# with a load over their Liberty limit less 5%, are weak. The limits are read
-# from the SS files, since the timer gives no access to them. release_1_3's
-# sign-off found AOI21x1 _58797_ at 23.19 fF against 23.04 fF, and three pins
-# at up to 331 ps behind BUFx2 and BUFx3 drivers that were at SLVT already.
-proc cap_limits {files} {
-    set limits [dict create]
-    foreach file $files {
-        set handle [open $file rb]
-        set text [read $handle]
-        close $handle
-        if {[string match *.gz $file]} {
-            set text [zlib gunzip $text]
-        }
-        set starts [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text]
-        set count [expr {[llength $starts] / 2}]
-        for {set i 0} {$i < $count} {incr i} {
-            set name [string range $text {*}[lindex $starts [expr {2 * $i + 1}]]]
-            set from [lindex $starts [expr {2 * $i}] 1]
-            set to [expr {$i + 1 < $count ? [lindex $starts [expr {2 * $i + 2}] 0] : [string length $text]}]
-            if {[regexp {max_capacitance\s*:\s*([0-9.]+)} [string range $text $from $to] -> limit]} {
-                dict set limits $name $limit
-            }
-        }
-    }
-    return $limits
-}
-
-set ss_files {}
-foreach vt {LVT RVT SLVT} {
-    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz \
-                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz \
-                    SEQ_%s_%s_nldm_220123.lib} {
-        lappend ss_files $lib_dir/asap7sc7p5t_[format $family $vt SS]
-    }
-}
-set cap_limit [cap_limits $ss_files]
-
-set scene [sta::cmd_scene]
-set loaded 0
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "output"} {
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $cap_limit $master_name]} {
-        continue
-    }
-    set load [expr {1e15 * [[sta::Pin_net $pin] capacitance $scene max]}]
-    if {$load > 0.95 * [dict get $cap_limit $master_name]} {
-        dict set weak_drivers [$inst getName] $iterm
-        incr loaded
-    }
-}
-puts "eco: $loaded drivers over 95% of their capacitance limit"
-
-
-# The global router follows every edit from here on, with the layers and
-# capacities of the global-route stage.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_routing_alpha -clock_nets $clock_routing_alpha
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -start_incremental
-foreach load $loads {
-    insert_in_front $load $hold_master eco_hold
-    incr hold_inserts
-}
-puts "eco: $hold_inserts delay cells in front of hold misses"
-
-# Each weak driver gets a strong buffer at its output, which takes over its
-# net. A stronger size of the driver itself would change its footprint, and a
-# swap of master under incremental global routing crashed the router before.
-proc insert_behind {driver master_name prefix} {
-    global block db touched_nets new_insts
-    set net [$driver getNet]
-    set index [llength $new_insts]
-    set inner [odb::dbNet_create $block "${prefix}_net_$index"]
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_$index"]
-    $driver disconnect
-    $driver connect $inner
-    [$inst findITerm A] connect $inner
-    [$inst findITerm Y] connect $net
-    $inst setLocation {*}[[$driver getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    lappend touched_nets $net $inner
-    lappend new_insts $inst
-}
-
-# Clock nets are the tree's own and stay as they are.
-set buffered 0
-dict for {name driver} $weak_drivers {
-    set master [[$driver getInst] getMaster]
-    if {[[$driver getNet] getSigType] eq "CLOCK" || [$master isBlock] ||
-        [string match ICG* [$master getName]] || [string match clk* $name]} {
-        continue
-    }
-    insert_behind $driver BUFx12f_ASAP7_75t_SL eco_drive
-    incr buffered
-}
-puts "eco: [dict size $weak_drivers] weak drivers, $buffered buffered at their output"
-
-
-# Only the new and resized cells may move while the rows are legalized. Their
-# nets, and any net whose pins moved, lose their wires and are routed again.
-if {[llength $new_insts]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set rerouted [dict create]
-    foreach net $touched_nets {
-        dict set rerouted [$net getName] $net
-    }
-    dict for {name net} $rerouted {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-
-    # The router can stop on a pin that it finds no access point for
-    # (DRT-1231), on a net next to the edits. Such nets lose their wires too,
-    # and the router runs once more.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_build/reports/10_eco_drc.rpt -verbose 1} message]
-    set route_text [utl::teeStringEnd]
-    if {$failed} {
-        set log_text $route_text
-        set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
-        if {![llength $stuck]} {
-            error "eco: detailed_route failed: $message"
-        }
-        foreach {line pin_name} $stuck {
-            set iterm [$block findITerm $pin_name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco: cannot find the pin $pin_name of DRT-1231"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            dict set rerouted [$net getName] $net
-            puts "eco: $pin_name had no access point, net [$net getName] routed again"
-        }
-        global_route -start_incremental
-        global_route -end_incremental
-        detailed_route -output_drc $flow_build/reports/10_eco_drc.rpt -verbose 1
-    }
-    puts "eco: [dict size $rerouted] nets routed again"
-
-    # The stage fails on a marker left by the router or an antenna.
-    set drc_file [open $flow_build/reports/10_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
-    close $drc_file
-    set antenna_violations [check_antennas -report_file $flow_build/reports/10_eco_antennas.rpt]
-    puts "eco: $markers router markers, $antenna_violations antenna nets after the ECO route"
-    if {$markers || $antenna_violations} {
-        write_db $flow_build/post_tmp/10_eco_failed.odb
-        error "eco: the routed database is not clean after the ECO route"
-    }
-} else {
-    global_route -end_incremental
-}
-
-write_db $flow_build/10_eco.odb
-
-# The nets routed again have no parasitics in the SPEF of the routed
-# database, so these reports are estimates; sign-off extracts its own.
-read_parasitics
-report_slack after
-report_check_types -max_slew -max_capacitance -violators > $flow_build/reports/10_eco_drv.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $flow_build/reports/10_eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $flow_build/reports/10_eco_hold.rpt

@@ -9,25 +9,18 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 
 <img src="doc/layout.png" width="260" alt="routed block: macros grey, flops blue, logic green, buffers orange, clock gates red">
 
-The picture is the routed database of release 1.3's run `release_1_3` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
+The picture is the routed database of release 1.3's run `release_1_3b` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
 **Status: release 1.3 laid out and not yet signed off; release 1.2 signed off (SIGNOFF PASS at
-46c85e9).** Release 1.3 (an aborted host entry is held until `w_in` has been empty) was laid out
-as a new run from the RTL, `release_1_3`: `make views` of the RTL and flow of commit 97be60c from
-an empty build in a clean clone. `make scan_test` (32 of 32) and `make measure` pass on that
-build. Its release run at 346dd03 passed 24 checks, among them `bench`, `slack` (setup +6.3 ps at
-SS, hold +4.5 ps at FF), `coverage`, `mutants`, `drc`, `lvs` and `routing`, and failed
-`electrical`: three pins at up to 331 ps against the 320 ps slew limit and one driver at 23.19 fF
-against its 23.04 fF limit. It was stopped before `gatesim`, `ir`, `power` and `record` had
-reported (`runs/release_1_3.rst`). A version of the threshold-voltage ECO that buffers such
-drivers (`eco/release_1_3/10_eco_weak_drivers.tcl`, outside the flow, run at 0104da7) found the
-four drivers on the routed database of `release_1_3` and then did not converge in detailed
-routing within 40 minutes, and was stopped. A fix of slew and load before detailed
-routing, or an ECO route of the touched nets alone, and a new release run are open. Until that run
-passes, the signed-off level is release 1.2 at 46c85e9, whose RTL lacks the release 1.3 mend, and
-the targets table below gives release 1.2's figures. Release 1.1 was signed off at bb6b1bb and
-release 1.0 at 0060488.
+46c85e9).** Release 1.3 (an aborted host entry is held until `w_in` has been empty) is laid out
+as run `release_1_3b`, `make views` of commit 5462242 in an empty build: setup +10.3 ps at SS and
+hold +4.7 ps at FF in the flow's report, the LEF abstract and the bump feed points unchanged,
+`make scan_test` 32 of 32 and `make measure` 11 of 11 on the same build. The misses of the first
+layout, `release_1_3`, and their fixes are in `runs/release_1_3b.rst`. The release run of
+`release_1_3b` is still to come. Until it passes, the signed-off level is release 1.2 at
+46c85e9, whose RTL lacks the release 1.3 mend, and the targets table below gives release 1.2's
+figures. Release 1.1 was signed off at bb6b1bb and release 1.0 at 0060488.
 
 ## Targets and results
 
@@ -154,17 +147,19 @@ go and, after two more frees, the answer left `e_req` as the answer to a later r
 timer keeps release 1.2's rule.
 
 Release 1.3 is laid out as a new run from the RTL, for the reasons of release 1.2: the change adds
-four flops and a signal from the check pipeline to the tracker. A first layout of an earlier form
-of the mend (commit c856384, which held a walk-aborted entry until its timeout and did not cover
-the timeout case) routed cleanly but ended 19.7 ps short of setup at SS, because the
-threshold-voltage ECO stopped after ten rounds while cells on the failing clock-gate enables were
-still at LVT and RVT. The ECO now takes every path within 5 ps of a miss, for up to 20 rounds. The
-run `release_1_3` took 2 hours 41 minutes on 12 threads (detailed routing 5,893 s at 36.9 GB), and
-its ECO moved 274 cells to SLVT in one round, from -32.8 ps to +6.3 ps at SS, with hold at FF
-+4.5 ps. The LEF abstract and the bump feed points came out unchanged, and the Liberty views and
-clock summaries in `views/` are this run's. `make scan_test` (32 of 32) and `make measure` pass on
-the same build: clk insertion at most 312.3 ps, flop skew 60.7 ps, hold buffers 4.45% of cell area,
-SLVT 13.6% of cells, utilization 54.4%.
+four flops and a signal from the check pipeline to the tracker. The ECO after detailed routing
+takes every path within 5 ps of a setup miss, for up to 20 rounds, and every net within 95% of
+the slew limit. It moves their cells to SLVT, and where a net is still slow with an SLVT driver it
+puts the largest SLVT buffer that fits the free sites beside the driver in its place. Because the
+ECO's route can reroute the whole design, a retiming stage then extracts the ECO's database and
+repeats the swaps. The run `release_1_3b` took 2 hours 35 minutes on 12 threads (detailed routing
+2,898 s at 36.2 GB, the ECO with its route 3,760 s at 43.7 GB). Its ECO moved 203 cells to SLVT in
+one round, from -42.6 ps to +5.1 ps at SS, and resized three buffers, and the retiming stage found
++10.3 ps at SS and +4.7 ps at FF with nothing left to swap for timing. The LEF abstract and the
+bump feed points came out unchanged, and the Liberty views and clock summaries in `views/` are this
+run's. `make scan_test` (32 of 32) and `make measure` pass on the same build: clk insertion at
+most 313.3 ps, flop skew 61.8 ps, hold buffers 4.45% of cell area, SLVT 13.5% of cells,
+utilization 54.4% (`runs/release_1_3b.rst`).
 
 ## RTL freeze
 
@@ -199,13 +194,15 @@ Closed:
 - specification (`doc/`), Murphi models of the messages and of the gate and tracker pipeline;
 - full-size RTL of release 1.3 with all 19 macros, the seven changes since the freeze, the
   host-table change with its three mends, the host timer that stands still while `w_in` is
-  refused and the hold of aborted entries until `w_in` has been empty; a bench whose twelve runs pass from every start on the RTL and on both netlists
-  (sign-off `gatesim`, 24 of 24), 99.28% line and 98.98% branch coverage;
+  refused and the hold of aborted entries until `w_in` has been empty; a bench whose twelve runs
+  pass on the RTL (sign-off `bench`, 16 of 16 items at 5462242), and from every start on both
+  netlists of release 1.2 (sign-off `gatesim`, 24 of 24); 99.28% line and 98.98% branch coverage;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
   a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
-  routed database, fill and GDS;
+  routed database that also resizes slow nets' drivers in place, a retiming stage on the ECO's
+  extraction, fill and GDS;
 - release 1.2: every target above in run `release_1_2`, and its release run at 46c85e9, SIGNOFF
   PASS; release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
   PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
@@ -215,11 +212,7 @@ Closed:
 
 Open:
 
-- release 1.3 is not signed off. Its release run failed `electrical` on three slew pins and one
-  load. The ECO in `eco/release_1_3/` buffers such drivers, but its route over the whole design
-  did not converge on the routed database of `release_1_3` and was stopped, so the flow keeps
-  the ECO that wrote `views/`; a fix before detailed routing or a route of the touched nets
-  alone, new views and a full release run are still to come;
+- release 1.3 is not signed off: the release run of `release_1_3b` is still to come;
 - control mutant 94 (`rtl/dpc_trk_host_table.v:350`, bit 0 of port 1's count of held entries
   inverted) survives release 1.3's bench, which has no test that lets port 1 hold entries and
   then fills the table;
@@ -227,7 +220,7 @@ Open:
   bench in sign-off's `mutants` check (29 of 30 caught). As drawn it sits on entry 8's comparator,
   where it changes no output, so no test can catch it;
 - setup and hold of release 1.2 are met by +1.9 ps at SS and +4.1 ps at FF in its sign-off, and
-  release 1.3's release run found +6.3 ps and +4.5 ps, so any change to the RTL or the flow needs
+  the flow's report of `release_1_3b` gives +10.3 ps and +4.7 ps, so any change to the RTL or the flow needs
   a new run and may need another ECO round;
 - release 1.1's fast timing model put the hold bound of `e_req_ready` 24.7 ps before the FF flop
   mean, while its sign-off's worst FF hold path started at that pin with +0.95 ps at 0 ps input
@@ -289,14 +282,14 @@ in 4,819 s.
 | `make flow-place` | ORFS synthesis, then floorplan, grid, taps, scan flops and placement |
 | `make flow-check` | the placed database against the floorplan and scan plan |
 | `make flow-corridors`, `make flow-ir` | track count at the stream corridors, static drop with the SRAM loads |
-| `make views` | every stage to GDS: scan chains, clock tree, global and detailed route, ECO, fill, GDS and the hand-off views |
+| `make views` | every stage to GDS: scan chains, clock tree, global and detailed route, ECO, retiming on the ECO's extraction, fill, GDS and the hand-off views |
 | `make signoff` | `make views`, the bump feed points checked against `signoff/waterbuck_dpc.bumps.toml`, the full sign-off, `make scan_test` and `make measure` |
 | `make release` | `make views`, the bump check and sign-off's release bars (`signoff run --release`) |
 | `make measure`, `make scan_test` | insertion delay, skew, SRAM clock arrivals, hold-buffer and SLVT shares, utilization; scan shift through every chain |
 | `make picture` | the layout picture above |
 
-Release 1.3's run `release_1_3` took 2 hours 41 minutes on 12 flow threads for `make views`
-(detailed routing 5,893 s at 36.9 GB). Release 1.2's run `release_1_2` took 3 hours 17 minutes
+Release 1.3's run `release_1_3b` took 2 hours 35 minutes on 12 flow threads for `make views`
+(detailed routing 2,898 s at 36.2 GB, the ECO with its route 3,760 s at 43.7 GB). Release 1.2's run `release_1_2` took 3 hours 17 minutes
 on 8 flow threads (detailed routing 7,949 s at 34.7 GB), and its release runs 9,492 s and
 9,820 s. Release 1.1's full
 sign-off took 8,861 s (the bench reported after 4,294 s and the gate-level simulations after
@@ -317,9 +310,8 @@ placement reruns when the content of its inputs changes, not their dates.
 | `tests/` | ECRC vectors made with zlib, the four-state and scan shift simulations |
 | `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | floorplan check, clock and cell-share measurements, bump feed points, layout picture |
+| `scripts/` | floorplan check, clock and cell-share measurements, bump feed points, layout picture, port timing figures of the views for `doc/integration.rst` |
 | `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of releases 1.1 to 1.3, the bump feed points and the pending list |
 | `eco/eco1/` | the host-table ECO on release 1.0's database (patches and scripts, run at a4728fc, outside the build and CI) |
-| `eco/release_1_3/` | a threshold-voltage ECO that also buffers weak drivers (run at 0104da7, outside the build and CI; its route did not converge) |
 | `views/` | the hand-off views of the routed block |
 | `runs/` | the run table, sign-off figures and a record of each run that decided something |
