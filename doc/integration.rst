@@ -591,9 +591,9 @@ Drop and its share of the limit
 
 The specification allows a static drop of 2% of the SS supply on each rail, 12.6 mV at 0.63 V,
 and since the drops of the levels add, the limit has to be shared between the block and the chip
-above its bump points. Release 1.2's sign-off drop analysis (run ``release_1_2``), with ideal
+above its bump points. Release 1.3's sign-off drop analysis (run ``release_1_3b``), with ideal
 supplies at the feed points and the block's power at TT with the workload's activity
-(172.2 mW), gave:
+(172.0 mW), gave:
 
 .. list-table::
    :header-rows: 1
@@ -604,12 +604,12 @@ supplies at the feed points and the block's power at TT with the workload's acti
      - Share of the 12.6 mV limit used by the block
      - Left for the levels above the bump points
    * - ``VDD``
-     - 8.17 mV, 1.30% of 0.63 V
+     - 8.19 mV, 1.30% of 0.63 V
      - buffer data SRAM 5, at (82.2, 123.3) um
      - 65%
      - 4.4 mV, 0.70%
    * - ``VSS``
-     - 9.35 mV, 1.48% of 0.63 V
+     - 9.33 mV, 1.48% of 0.63 V
      - buffer data SRAM 1, at (53.4, 122.9) um
      - 74%
      - 3.3 mV, 0.52%
@@ -795,10 +795,10 @@ depends on it is an estimate.
 Open points
 -----------
 
-- Setup at SS inside the block is met by only 1.9 ps in release 1.2's sign-off. The port budgets are the specification's
+- Setup at SS inside the block is met by 10.3 ps in release 1.3's release run. The port budgets are the specification's
   and were met with their full values, but any rebuild of the block needs its own sign-off.
-- Hold at FF is met by 4.1 ps in release 1.2's sign-off, on a path inside the block (``u_check.evt_hdr[79]`` to
-  ``u_check.s2_hdr[78]``). In release 1.1 the worst FF hold path started at the ``e_req_ready``
+- Hold at FF is met by 4.7 ps in release 1.3's release run, on a path inside the block
+  (``u_pwb.u_desc.g_entry[118].value[1]`` to a scan input of ``u_pwb.u_gate.g_port[3]``). In release 1.1 the worst FF hold path started at the ``e_req_ready``
   pin, with +0.95 ps at 0 ps input delay, while that release's fast model put the pin's hold
   bound 24.7 ps before the FF mean. The difference was not explained. In release 1.3 the same
   bound sets the FF early end of the window above, 26.2 ps before the mean.

@@ -133,3 +133,41 @@ The port figures of ``doc/integration.rst`` now come from ``scripts/integration_
 the views of ``release_1_3`` it reproduced every figure that the document then quoted. With the
 clock-tree arcs of ``clk`` cut from the slow model it stops with "clk: min_clock_tree_path arc is
 missing" and exit 1.
+
+Sign-off
+--------
+
+The release run, ``signoff run signoff/waterbuck_dpc_eco1.toml -j 14 --release`` at commit 2d695f0
+on the build of ``release_1_3b``, ran from 09:49 to 12:43:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 6508 s
+   PASS  slack        36 of 36 items passed, 6510 s
+   PASS  gatesim      24 of 24 items passed, 10192 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS waterbuck_dpc_eco1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_3``
+     - ``release_1_3b``
+   * - setup at SS, hold at FF
+     - +6.3 ps, +4.5 ps
+     - +10.3 ps, +4.7 ps
+   * - worst slew at SS (limit 320 ps)
+     - 331 ps, 3 pins over
+     - 288 ps
+   * - worst load (limit 23.04 fF)
+     - 23.23 fF at TT, 1 pin over
+     - 14.96 fF at FF
+   * - ``gatesim``
+     - ``test=host`` fails on both netlists from seed 1 and all ones
+     - 24 of 24
+   * - mutants, control mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (18 and 94 survive)
+
+Mutant 94 (``rtl/dpc_trk_host_table.v:350``) still survives the bench and stays open.

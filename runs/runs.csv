@@ -95,3 +95,4 @@ walk_hold_c856384,"c856384 (rtl and flow), make views in a clean clone, 8 thread
 release_1_3,"97be60c (rtl and flow), make views in a clean clone, 12 threads",flow to views (threshold-voltage ECO last),6.3,0.0,4.5,0,0 markers,10522,"new run from the RTL with the empty-w_in hold; detailed route 5893 s at 36.9 GB; ECO 274 cells to SLVT in one round (paths within 5 ps); flow report at SS and FF; make measure and make scan_test pass (clk insertion 312.3 ps, skew 60.7 ps, hold buffers 4.45%, SLVT 13.6%, scan 32/32)"
 release_1_3_release,"346dd03 on the build of release_1_3, signoff run --release, stopped at 23:34",release bars waterbuck_dpc_eco1,6.3,,4.5,,0 (routing); drc pass,10522,"24 checks passed, electrical failed (3 slew pins up to 331 ps against 320 ps, _58797_/Y 23.19 fF against 23.04 fF); mutants 29 of 30 (18 survives) and control 19 of 20 (94 survives); gatesim, ir, power, record and goals not reported"
 release_1_3b,"5462242 (rtl and flow), make views in an empty build, 12 threads",flow to views (retiming after the ECO last),10.3,0.0,4.7,0,0 markers,10523,"second layout of release 1.3; detailed route 2898 s at 36.2 GB; ECO 203 cells to SLVT in one round, 3 slow-net drivers resized, its route rerouted the whole design (3760 s at 43.7 GB); retiming on a fresh extraction swapped nothing for timing; make measure and make scan_test pass (clk insertion 313.3 ps, skew 61.8 ps, hold buffers 4.45%, SLVT 13.5%, scan 32/32)"
+release_1_3b_release,"2d695f0 on the build of release_1_3b, signoff run --release -j 14",release bars waterbuck_dpc_eco1,10.3,,4.7,,0 (routing); drc pass,10523,"SIGNOFF PASS: 30 passed; electrical 13 of 13 (slew 288 ps, load 14.96 fF), gatesim 24 of 24, mutants 29 of 30 (18 survives) and control 19 of 20 (94 survives), record 21 of 21; 09:49-12:43"

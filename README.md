@@ -12,48 +12,48 @@ flat in ASAP7 at 1.1 GHz with 19 SRAM macros and is placed eight times on the CP
 The picture is the routed database of release 1.3's run `release_1_3b` (`make picture PICTURE_DB=build/flow/results/6_final.odb`):
 SRAM macros in grey, flops blue, logic green, buffers orange, clock gates red.
 
-**Status: release 1.3 laid out and not yet signed off; release 1.2 signed off (SIGNOFF PASS at
-46c85e9).** Release 1.3 (an aborted host entry is held until `w_in` has been empty) is laid out
-as run `release_1_3b`, `make views` of commit 5462242 in an empty build: setup +10.3 ps at SS and
-hold +4.7 ps at FF in the flow's report, the LEF abstract and the bump feed points unchanged,
-`make scan_test` 32 of 32 and `make measure` 11 of 11 on the same build. The misses of the first
-layout, `release_1_3`, and their fixes are in `runs/release_1_3b.rst`. The release run of
-`release_1_3b` is still to come. Until it passes, the signed-off level is release 1.2 at
-46c85e9, whose RTL lacks the release 1.3 mend, and the targets table below gives release 1.2's
-figures. Release 1.1 was signed off at bb6b1bb and release 1.0 at 0060488.
+**Status: release 1.3 signed off (SIGNOFF PASS of its release run on run `release_1_3b`).**
+Release 1.3 (an aborted host entry is held until `w_in` has been empty) is laid out as run
+`release_1_3b`, `make views` of commit 5462242 in an empty build. Its release run,
+`signoff run signoff/waterbuck_dpc_eco1.toml --release` at commit 2d695f0 (5462242 with that run's
+views in `views/`) on the same build, ran from 09:49 to 12:43 and gives SIGNOFF PASS: 30 checks
+passed, among them `electrical` (13 of 13), `gatesim` (24 of 24) and `record` (21 of 21), and
+nothing open. `make scan_test` (32 of 32) and `make measure` (11 of 11) pass on the same build.
+Later commits change only documents and `scripts/integration_figures.py`. The misses of the first
+layout, `release_1_3`, and their fixes are in `runs/release_1_3b.rst`. Release 1.2 was signed off
+at 46c85e9, release 1.1 at bb6b1bb and release 1.0 at 0060488.
 
 ## Targets and results
 
-Release 1.2's figures come from run `release_1_2` (`make views` of the RTL and flow of cc00181 in
-a clean clone) and its release run (`signoff run --release` at 46c85e9 on that build, with
-`make measure` and `make scan_test`); release 1.1's come from run `release_1_1` and its full
-sign-off (`signoff run --record` at a175e47). Release 1.0's figures are in `runs/closing_run.rst`. Times are
-at SS or FF with extracted parasitics and 5% OCV.
+Release 1.3's figures come from run `release_1_3b` and its release run at 2d695f0 on that build,
+with `make measure` and `make scan_test`; release 1.2's come from run `release_1_2` and its
+release run at 46c85e9. Release 1.1's figures stand in this table at commit 98a25d4, and release
+1.0's in `runs/closing_run.rst`. Times are at SS or FF with extracted parasitics and 5% OCV.
 
-| target | limit | release 1.2 (`release_1_2`) | release 1.1 (`release_1_1`) |
+| target | limit | release 1.3 (`release_1_3b`) | release 1.2 (`release_1_2`) |
 |---|---|---|---|
-| setup, `func` and `shift`, SS | 0 | +1.9 ps (`u_tracker.u_look.q[28]` to `u_tracker.result_free`) and +132.3 ps | +0.8 ps (`u_pwb.u_desc.head[14]` to `u_tracker.u_host.u_gen.q[50]`) and +151.4 ps |
-| hold, `func` and `shift`, FF | 0 | +4.1 ps and +4.1 ps (`u_check.evt_hdr[79]` to `u_check.s2_hdr[78]`) | +0.9 ps in both (`e_req_ready` to the read enable of `u_pwb.g_data_sram[7]`) |
-| setup and hold, `func`, TT | 0 | +92.8 ps and +15.7 ps | +104.4 ps and +10.9 ps |
-| insertion delay at every flop, SS | 350 ps | 318.9 ps (`u_check.chk_beat_data[9]`), mean 284.1 ps | 329.7 ps (`u_tracker.u_host.u_age.q[51]`), mean 289.8 ps |
-| insertion delay at every SRAM clock pin, SS | 350 ps | 306.5 ps (258.3 ps at the earliest) | 324.1 ps (265.8 ps at the earliest) |
-| flop skew, SS | 80 ps | 63.4 ps | 63.1 ps |
-| port registers about the mean (sign-off `clocks`) | 45.45 ps | 31.1 ps at SS, 30.9 ps at TT, 31.6 ps at FF (5,261 registers, none over) | 32.2 ps at SS, 30.1 ps at TT, 29.2 ps at FF (5,262 registers, none over) |
-| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 40.1 ps | 47.5 ps |
-| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 25.8 ps ahead (`u_log.g_port[3]`) to 22.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets in sign-off's `slack` | 24.0 ps ahead (`u_log.g_port[3]`) to 34.3 ps behind (`u_pwb.g_data_sram[2]` read clock); every SRAM path meets in sign-off's `slack` |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13) | met in every mode and corner (sign-off `electrical`, 13 of 13) |
-| hold buffers | under 10% of cell area | 5.02% (7,218 buffers) | 4.45% (6,412 buffers) |
-| SLVT | at most 35% of cells | 11.1% (8,005 of 72,281 cells) | 11.6% (8,320 of 71,923 cells) |
-| static IR drop, bump feed points, share of the SS supply (0.63 V) | 2% per rail (12.6 mV) | VDD 8.17 mV (1.30%), VSS 9.35 mV (1.48%) | VDD 8.16 mV (1.30%), VSS 9.28 mV (1.47%) |
-| power at TT, workload run | plan estimate 65 to 75 mW | 172.2 mW by Liberty, 142.6 mW of it in the macros; the cells take 29.6 mW | 172.3 mW by Liberty, 143.2 mW of it in the macros (their single-corner Liberty and the stated SRAM loads, an estimate); the cells take 29.2 mW |
+| setup, `func` and `shift`, SS | 0 | +10.3 ps (`u_log.read_port[0]` to `u_log.log_rd_data[13]`) and +131.2 ps | +1.9 ps (`u_tracker.u_look.q[28]` to `u_tracker.result_free`) and +132.3 ps |
+| hold, `func` and `shift`, FF | 0 | +4.7 ps in both (`u_pwb.u_desc.g_entry[118].value[1]` to the scan input of `u_pwb.u_gate.g_port[3].unblocked[5]`) | +4.1 ps and +4.1 ps (`u_check.evt_hdr[79]` to `u_check.s2_hdr[78]`) |
+| setup and hold, `func`, TT | 0 | +131.8 ps and +15.1 ps | +92.8 ps and +15.7 ps |
+| insertion delay at every flop, SS | 350 ps | 313.3 ps (`u_pwb.u_egress.g_entry[0].start[0]`), mean 284.3 ps | 318.9 ps (`u_check.chk_beat_data[9]`), mean 284.1 ps |
+| insertion delay at every SRAM clock pin, SS | 350 ps | 290.5 ps (247.1 ps at the earliest) | 306.5 ps (258.3 ps at the earliest) |
+| flop skew, SS | 80 ps | 61.8 ps | 63.4 ps |
+| port registers about the mean (sign-off `clocks`) | 45.45 ps | 29.6 ps at SS, 25.8 ps at TT, 24.2 ps at FF (5,265 registers, none over) | 31.1 ps at SS, 30.9 ps at TT, 31.6 ps at FF (5,261 registers, none over) |
+| clock-pin slew at TT (sign-off `clocks`) | 60 ps | 45.6 ps | 40.1 ps |
+| SRAM clock pins | plan: 30 to 60 ps ahead of the flop mean | 37.2 ps ahead (`u_pwb.g_data_sram[1]` write clock) to 6.2 ps behind (`u_tracker.g_bank[0]` write clock); every SRAM path meets in sign-off's `slack` | 25.8 ps ahead (`u_log.g_port[3]`) to 22.4 ps behind (`u_pwb.g_data_sram[7]` write clock); every SRAM path meets in sign-off's `slack` |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (sign-off `electrical`, 13 of 13; worst slew 288 ps at SS against 320 ps, worst load 14.96 fF against 23.04 fF) | met in every mode and corner (sign-off `electrical`, 13 of 13) |
+| hold buffers | under 10% of cell area | 4.45% (6,420 buffers) | 5.02% (7,218 buffers) |
+| SLVT | at most 35% of cells | 13.5% (9,774 of 72,172 cells) | 11.1% (8,005 of 72,281 cells) |
+| static IR drop, bump feed points, share of the SS supply (0.63 V) | 2% per rail (12.6 mV) | VDD 8.19 mV (1.30%), VSS 9.33 mV (1.48%) | VDD 8.17 mV (1.30%), VSS 9.35 mV (1.48%) |
+| power at TT, workload run | plan estimate 65 to 75 mW | 172.0 mW by Liberty, 142.6 mW of it in the macros; the cells take 29.5 mW | 172.2 mW by Liberty, 142.6 mW of it in the macros; the cells take 29.6 mW |
 | inbound and outbound beats per 1000 cycles | at least 1000 | 1000 and 1000 | 1000 and 1000 |
 | 256-byte writes per 1000 cycles | at least 250 | 250 | 250 |
 | clean posted-write latency | at most 10 cycles | 8 | 8 |
-| synthesized cells | planned 50,000 (estimate) | 57,134 with 19 macros (flow), 12,133 clocked flops | 57,476 with 19 macros (flow), 12,132 clocked flops |
-| outline | 3:2, taller than wide, fixed at RTL freeze | the same outline; 54.4% of the core routed | die 164.322 x 246.240 um (40,463 um2), core 160.00 x 241.92 um; 54.4% of the core routed |
+| synthesized cells | planned 50,000 (estimate) | 57,852 with 19 macros (sign-off `record`) | 57,134 with 19 macros (flow), 12,133 clocked flops |
+| outline | 3:2, taller than wide, fixed at RTL freeze | the same outline; 54.4% of the core routed | the same outline; 54.4% of the core routed |
 | scan shift, 16 chains | flush and load pass | 32 of 32 (flush and load of every chain) | 32 of 32 (flush and load of every chain) |
 | coverage of the RTL | 90% of lines and branches | 99.28% of lines, 98.98% of branches | 99.28% of lines, 98.98% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | 27 of 30 with 3 survivors (listed under open), 20 of 20 in control |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control (18 and 94 survive, listed under open) | 29 of 30, 20 of 20 in control |
 | DRC, LVS | no class beyond a stock block's | passed | passed |
 
 The SRAM views are single-corner, so every figure that depends on SRAM timing or power is an
@@ -159,7 +159,11 @@ one round, from -42.6 ps to +5.1 ps at SS, and resized three buffers, and the re
 bump feed points came out unchanged, and the Liberty views and clock summaries in `views/` are this
 run's. `make scan_test` (32 of 32) and `make measure` pass on the same build: clk insertion at
 most 313.3 ps, flop skew 61.8 ps, hold buffers 4.45% of cell area, SLVT 13.5% of cells,
-utilization 54.4% (`runs/release_1_3b.rst`).
+utilization 54.4% (`runs/release_1_3b.rst`). The release run at 2d695f0 on this build gives
+SIGNOFF PASS with 30 checks passed: setup +10.3 ps at SS (`u_log.read_port[0]` to
+`u_log.log_rd_data[13]`), hold +4.7 ps at FF, slew at most 288 ps against 320 ps and load at most
+14.96 fF against 23.04 fF, 29 of 30 mutants and 19 of 20 control mutants caught (18 and 94
+survive), gate-level simulation 24 of 24, record 21 of 21.
 
 ## RTL freeze
 
@@ -195,16 +199,16 @@ Closed:
 - full-size RTL of release 1.3 with all 19 macros, the seven changes since the freeze, the
   host-table change with its three mends, the host timer that stands still while `w_in` is
   refused and the hold of aborted entries until `w_in` has been empty; a bench whose twelve runs
-  pass on the RTL (sign-off `bench`, 16 of 16 items at 5462242), and from every start on both
-  netlists of release 1.2 (sign-off `gatesim`, 24 of 24); 99.28% line and 98.98% branch coverage;
+  pass on the RTL and from every start on both netlists (sign-off `bench` 16 of 16 and `gatesim`
+  24 of 24 in release 1.3's release run); 99.28% line and 98.98% branch coverage;
 - constraints for `func` and `shift`, and a flow from RTL to GDS and hand-off views: placement with
   a planned scan-enable tree, scan stitching (16 chains, ordered by clock leaf), an SLVT clock
   tree whose wide nets above the leaves are split at their branch points, clock nets routed close
   to shortest paths, global and detailed routing (0 markers), a threshold-voltage ECO on the
   routed database that also resizes slow nets' drivers in place, a retiming stage on the ECO's
   extraction, fill and GDS;
-- release 1.2: every target above in run `release_1_2`, and its release run at 46c85e9, SIGNOFF
-  PASS; release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
+- release 1.3: every target above in run `release_1_3b`, and its release run at 2d695f0, SIGNOFF
+  PASS; release 1.2: run `release_1_2` and its release run at 46c85e9, SIGNOFF PASS; release 1.1: run `release_1_1`, its full sign-off and its release run, SIGNOFF
   PASS; release 1.0: the closing run's sign-off and the release run of 0060488, SIGNOFF PASS;
 - the hand-off views (`views/`, `make views`): LEF, Liberty at SS and FF, clock summaries at SS
   and FF, and in the build the GDS, the scan netlist with its chain table, SPEF per corner and
@@ -212,15 +216,14 @@ Closed:
 
 Open:
 
-- release 1.3 is not signed off: the release run of `release_1_3b` is still to come;
 - control mutant 94 (`rtl/dpc_trk_host_table.v:350`, bit 0 of port 1's count of held entries
   inverted) survives release 1.3's bench, which has no test that lets port 1 hold entries and
   then fills the table;
 - mutant 18 of `runs/mutant_tests_1_1.rst` (`rtl/dpc_trk_free_list.v:57`) survives release 1.2's
   bench in sign-off's `mutants` check (29 of 30 caught). As drawn it sits on entry 8's comparator,
   where it changes no output, so no test can catch it;
-- setup and hold of release 1.2 are met by +1.9 ps at SS and +4.1 ps at FF in its sign-off, and
-  the flow's report of `release_1_3b` gives +10.3 ps and +4.7 ps, so any change to the RTL or the flow needs
+- setup and hold of release 1.3 are met by +10.3 ps at SS and +4.7 ps at FF in its release run,
+  so any change to the RTL or the flow needs
   a new run and may need another ECO round;
 - release 1.1's fast timing model put the hold bound of `e_req_ready` 24.7 ps before the FF flop
   mean, while its sign-off's worst FF hold path started at that pin with +0.95 ps at 0 ps input
@@ -289,7 +292,8 @@ in 4,819 s.
 | `make picture` | the layout picture above |
 
 Release 1.3's run `release_1_3b` took 2 hours 35 minutes on 12 flow threads for `make views`
-(detailed routing 2,898 s at 36.2 GB, the ECO with its route 3,760 s at 43.7 GB). Release 1.2's run `release_1_2` took 3 hours 17 minutes
+(detailed routing 2,898 s at 36.2 GB, the ECO with its route 3,760 s at 43.7 GB), and its release
+run with 14 jobs 2 hours 54 minutes (the gate-level simulations reported after 10,192 s). Release 1.2's run `release_1_2` took 3 hours 17 minutes
 on 8 flow threads (detailed routing 7,949 s at 34.7 GB), and its release runs 9,492 s and
 9,820 s. Release 1.1's full
 sign-off took 8,861 s (the bench reported after 4,294 s and the gate-level simulations after
