@@ -273,8 +273,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what is mi
 `signoff run signoff/waterbuck_dpc_eco1.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset simulation, the APB answer check (`make apb_answer`) and the flow through
 placement (`make flow-place`) side by side, then the floorplan and scan check (`make flow-check`)
-and `signoff run --early` on the placed database. The last CI run on record, of bd962b9, passed
-in 4,819 s.
+and `signoff run --early` on the placed database. `.ci/run` in a clean clone of
+056a124 with an empty HOME passed in 5,295 s.
 
 | target | what it does |
 |---|---|
